@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the specification by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Rows 1 to 7 are the faults of that
+review. Rows 8 to 14 were found later in the plan in the same way. Each fix is now part of
+the plan and of *Ports and registers*.
+
+A fault that loses or corrupts data is rated high, any other fault medium. The last column
+names the testbench run (``test=NAME``) or the layout run that covers the row. None of these
+runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The table SRAM has one port, and the drain read a tile's word for every list while
+       every return was written to it. A slice of 16 one-entry lists with a return in each
+       cycle either delays a return to about 20 cycles after the pin, against the limit of
+       7, or halves the drain rate.
+     - medium
+     - Each return is compared with the threshold as it is written, and the block-live masks
+       and dead bits are kept in flops for the drain. The SRAM port serves return writes,
+       and AXI reads in free cycles.
+     - ``test=one_entry``: back-to-back one-entry lists with a return each cycle, an
+       assertion that a word at the pin in cycle c governs every decision from c + 7, and
+       ``drain_per_kcycle`` printed
+   * - 2
+     - Return words carry no pass number. A partition drains pass n, bins a short pass
+       n + 1 and starts its drain with cleared masks, and a late return for pass n then
+       kills a tile of pass n + 1, whose lists are lost.
+     - high
+     - The render core returns one word per list. Each partition counts lists outstanding
+       and starts the next drain only at zero, while binning goes on.
+     - ``test=late_returns``: returns of a pass held back until the next pass is binned,
+       with an assertion that no return acts on another pass
+   * - 3
+     - Only the Gaussian carried ``last``. If the last Gaussian of a pass is dropped for its
+       window or depth, no partition leaves binning and the next pass is binned into the
+       same lists. A pass of dropped Gaussians never ends.
+     - high
+     - The top follows the last beat of a pass with an end-of-pass marker to all eight
+       partitions, whether the beat was kept, dropped or empty.
+     - ``test=dropped_last``: last Gaussian outside the window, outside the depth range, a
+       pass of dropped Gaussians and an empty pass
+   * - 4
+     - The overflow counters were clocked by ``clk_axi``. Sixteen spills in 16 core cycles
+       count as 8, a one-cycle pulse between AXI edges is lost, and a strobe that lasts two
+       core cycles acts twice.
+     - high
+     - The counters are clocked by ``clk_core`` beside the spill merge and read over the
+       synchronous crossing. A strobe from ``clk_axi`` acts once in ``clk_core``. The wrap
+       and the outcome of a read or clear in the cycle of an increment are specified.
+     - ``test=spills``: 16 spills in 16 consecutive cycles against the model's count, and a
+       read and a clear in the cycle of an increment
+   * - 5
+     - A single load of the settings at the top's pass start came too early. With passes
+       back to back, the last Gaussian of pass n is still in the quantizer and is scaled with
+       pass n + 1's settings, and a partition held by its render port at slice 9 masks
+       slices 9 to 15 with the next pass's threshold.
+     - high
+     - The quantizer loads its working copy at the pass boundary in its own pipeline. The
+       threshold travels in the end-of-pass marker and each partition latches it there.
+     - ``test=config_loads``: back-to-back passes with different settings, writes around
+       both load points, and a partition held by its render port while the next pass starts
+   * - 6
+     - With the spill merge in the top region, about 441 nets cross the 10 um bottom channel
+       against about 453 horizontal tracks, 97% before pin access and repeaters.
+     - medium
+     - The spill merge and the overflow counters sit at the spine base, so about 150 nets
+       cross.
+     - Global-route congestion of the bottom channel at the first top placement, recorded in
+       ``runs/``, and the floorplan check of channel widths
+   * - 7
+     - In line with the bank row, the table leaves about 18 um of the 150 um row for margins,
+       pair gaps and its pin side. Its 521 pins on one 46.8 um edge need 10.7 um of vertical
+       tracks at full use and about 14 um derated, more than a 10 um plain channel gives.
+     - medium
+     - The table stands apart from the bank row at the spine end, with its pin edge facing
+       the return logic across at least 15 um of logic.
+     - Global route of the first partition placement with no overflow at the table's pin
+       edge, recorded in ``runs/``, and the floorplan check of keep-outs and macro
+       orientation
+   * - 8
+     - The two 8-entry output buffers, used in turn per list, hold only two lists in flight.
+       With 5 cycles from decision to port, one-entry lists leave at about 2 per 6 cycles
+       against 1 per cycle.
+     - medium
+     - One 16-entry FIFO, reserved by list length at the drain decision.
+     - ``test=one_entry``
+   * - 9
+     - A render core cannot tell where a pass ends. Lists of two passes for the same tile in
+       different slices look like one pass, and a pass with no lists cannot be seen at all.
+     - high
+     - An end beat with ``rc<n>_end`` follows every pass, even an empty one.
+     - ``test=dropped_last``, ``test=workload``
+   * - 10
+     - The outstanding count counted a list at the port, so a list held in the output buffer
+       by a low ``rc<n>_ready`` was not counted. A short next pass could then start its
+       drain and clear the masks before the old return arrived.
+     - high
+     - A list is counted at its drain decision and uncounted at its mask update.
+     - ``test=late_returns``
+   * - 11
+     - Spill words of different passes could not be told apart, and a receiver never learned
+       that the spills of a pass were complete.
+     - high
+     - After a pass's spilled entries, each partition sends an end-of-pass spill word with
+       ``sp_last``.
+     - ``test=spills``
+   * - 12
+     - A return word for a list sent before a core reset arrives after it. It is counted
+       against the new pass, so the partition hangs with its count off by one, or the word
+       kills a live tile.
+     - high
+     - Render cores and their return path are reset with ``rst_core_n`` and held until no
+       such word can arrive. This is a rule for the chip, not logic in the binner.
+     - ``test=reset_core``, whose render-core models are reset with the binner
+   * - 13
+     - The reset synchronizer asserted asynchronously and drove synchronous-reset flops at
+       any point in the cycle, so a threshold could be half cleared and a strobe could go
+       metastable.
+     - high
+     - Synchronizers of plain flops, with assertion and release both synchronous, and their
+       latency counted in the minimum reset length.
+     - ``test=reset_axi``, and the clock-domain crossing check of sign-off
+   * - 14
+     - A pass could start with half-written slice settings, and a new threshold acted one
+       pass early.
+     - high
+     - ``CTRL.COMMIT``, and the load of all settings, the threshold included, at a pass's
+       first beat.
+     - ``test=config_loads``

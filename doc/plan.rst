@@ -1,0 +1,575 @@
+Binner plan
+===========
+
+The binner sorts projected Gaussians into per-tile, per-depth-slice lists and sends each
+list, sorted near to far, to the render core that owns the tile. It is built in ASAP7 as a
+top level, ``binner``, of about 14,000 cells of shared logic, around eight instances of one
+hardened partition, ``bin_engine``, of about 24,000 cells and nine SRAMs each.
+
+The top quantizes each Gaussian's depth into a slice and an 8-bit fine key, clips its tile
+bounds to the window and broadcasts it to the partitions whose 4 x 4-tile group it covers. A
+partition adds one entry to the list of each covered tile, and an entry that finds its list
+full leaves on the spill stream. When the pass has ended, the partition drains its lists
+slice by slice, sorts each list by key and sends it with the tile's block-live mask to its
+render core. The render core returns the tile's block transmittances, which mark blocks,
+tiles and whole slices dead so that the drain can skip them.
+
+You will find the ports, the registers and the outcome wherever two requests meet in *Ports
+and registers*. This page gives the targets, the floorplan, clocks, resets, scan and memories,
+and derives the sizes and margins that the design is built to.
+
+Targets
+-------
+
+The flow is run at the 900 MHz period from the first synthesis, because the timing ECO that
+raises the base revision to the upper bin may only resize cells, swap their threshold voltage
+and add buffers. The base revision is signed off at 870 MHz with the same percentage budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Base revision
+     - Upper bin (timing ECO)
+   * - ``clk_core``
+     - 870 MHz (1,149 ps)
+     - 900 MHz (1,111 ps)
+   * - ``clk_axi``, the core clock divided by two
+     - 435 MHz (2,299 ps)
+     - 450 MHz (2,222 ps)
+   * - Scan shift, both clock ports
+     - 200 MHz (5,000 ps)
+     - 200 MHz (5,000 ps)
+   * - Clock uncertainty
+     - 33 ps setup, 8 ps hold
+     - 33 ps setup, 8 ps hold
+   * - On-chip variation
+     - 5%
+     - 5%
+   * - Corners
+     - setup at SS (0.63 V, 100 C), hold at every corner
+     - the same
+   * - SLVT cells
+     - at most 28% at each level, about 20% aimed at
+     - at most 28% at each level
+   * - Instances touched by an ECO round
+     -
+     - at most 4% in the partition, 6% in the top
+   * - Partition utilization
+     - 53% at placement after scan insertion
+     - frozen
+   * - Plain channels
+     - at most 10 um wide
+     - frozen
+   * - Routing layers
+     - partition M1 to M6, top M1 to M7
+     - the same
+   * - Static IR drop per rail
+     - 2%, shared as 1.4% in a partition and 0.6% in the top
+     - the same
+   * - SRAM power for the grid
+     - 1.2 mW per 256x32, 3.5 mW per 64x256
+     - the same
+   * - Cells (estimates)
+     - partition about 24,000, top about 14,000, about 206,000 in all with 72 SRAMs
+     - frozen netlist
+   * - Throughput per partition
+     - ``intake_per_kcycle`` and ``drain_per_kcycle`` at least 990
+     - the same
+
+The SRAM figures put 13.1 mW of SRAM power in each partition and 104.8 mW in the binner.
+The IR-drop split follows from the two levels' drops adding along one rail.
+
+The port budgets below are the external delays at the top-level ports, as shares of the
+clock period, so they hold at both revisions. Ports are driven by ``BUFx2_ASAP7_75t_R``.
+
+.. list-table:: Top-level port budgets
+   :header-rows: 1
+   :widths: 28 22 16 16 18
+
+   * - Ports
+     - Share of period
+     - 870 MHz
+     - 900 MHz
+     - Load
+   * - ``gs_*``, ``sp_*`` (projection unit adjacent)
+     - 40.05% of ``clk_core``
+     - 460 ps
+     - 445 ps
+     - 4 fF
+   * - ``rc<n>_*``, ``rt_*`` (across a channel)
+     - 49.95% of ``clk_core``
+     - 574 ps
+     - 555 ps
+     - 10 fF
+   * - ``axi_*``
+     - 45.0% of ``clk_axi``
+     - 1,034 ps
+     - 1,000 ps
+     - 4 fF
+   * - ``scan_*`` in mode ``func``
+     - 40% of ``clk_core``
+     - 460 ps
+     - 444 ps
+     - 4 fF
+   * - every port in mode ``shift``
+     - 40% of 5,000 ps
+     - 2,000 ps
+     - 2,000 ps
+     - 4 fF
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about 150 x 98 um with horizontal rows. The master is drawn for the left
+column of the top, with the spine on its right edge.
+
+::
+
+    y=98  +----------------------------------------------------------------------+  scan pins
+          | B0 |ch| B1 | B2 |ch| B3 | B4 |ch| B5 | B6 |ch| B7  |return|  table  |
+          |           bank row, about 99 um                     |logic |  64x256 |
+          |                                                     |      |         |
+          |                     sorter                          |      +---------+
+          |                                                                      |  spine edge
+          | output                                                               |
+          | buffer                                                               |
+    y=0   +----------------------------------------------------------------------+
+           render pins                                                     x=150
+
+The eight list banks stand along the top edge as four mirrored pairs. The two banks of a
+pair face their pin edges across a shared channel of about 8 um, and the pairs stand back to
+back. The table SRAM stands apart from the row, at the spine end of the top edge, with its
+pin edge turned toward the bank row and at least 15 um of return logic in between. The
+sorter sits under the banks, and the output buffer at the bottom-left beside the render
+pins. The placer places the rest of the logic.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``bc_*``, ``sp_*``, ``rt_*``, ``tr_*``, ``cfg_*``, ``st_*``, ``rst_n``, ``part_id``
+     - right (spine) edge
+   * - ``clk_core``
+     - right edge, at mid-height
+   * - ``rc_*``
+     - bottom edge, left end
+   * - ``scan_*``
+     - top edge
+
+Top
+~~~
+
+The top is an L with a bounding box of about 470 x 431 um. The notch at the top right, about
+130 x 371 um (24% of the box), is left for the projection unit.
+
+::
+
+    y=431 +-------------------------------+  scan ports
+          |  E6  |     |  E7  |           |
+          |  E4  |spine|  E5  |   notch   |
+          |  E2  |     |  E3  |           |
+          |  E0  |     |  E1  |           |
+    y=60  |      |     |      +-----------+  gs_*, sp_* on this edge
+          |      |     |      | top region|  axi_* at the right end
+    y=0   +------+-----+------+-----------+
+          x=0   155   185    340         470
+
+The vertical arm holds the partitions as a 2 x 4 array, E0 and E1 in the bottom row and E6
+and E7 in the top row. Even-numbered partitions stand in the left column in orientation N,
+and odd-numbered ones in the right column in orientation FN (mirrored about the vertical
+axis), so that both columns turn their spine edges to the spine. A 30 um spine runs between the columns and carries the broadcast, the return
+bus, spill collection, the table reads, the reset pipeline and the clock trunk with their
+pipeline registers. The rows are separated by 8 um channels. A 10 um channel runs along the
+bottom edge, and the other outer margins are 5 um. The top region at the foot of the L holds
+the input skid, the quantizer, the broadcast source and the AXI4-Lite slave with its
+registers. The spill merge and the overflow counters sit at the spine base.
+
+.. list-table:: Top regions
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - Left column, E0, E2, E4, E6
+     - 5 to 155
+     - 10, 116, 222 and 328, each 98 high
+   * - Spine
+     - 155 to 185
+     - 0 to 431
+   * - Right column, E1, E3, E5, E7
+     - 185 to 335
+     - as the left column
+   * - Bottom channel
+     - 0 to 340
+     - 0 to 10
+   * - Top region (foot)
+     - 340 to 470
+     - 0 to 60
+   * - Notch
+     - 340 to 470
+     - 60 to 431
+
+The top may cross a partition only on M7, which is vertical, so the bottom channel is the top
+region's only way to the spine.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge and position
+   * - ``rt_*``
+     - bottom edge, from the outer corner (0, 0) under the left column
+   * - ``rc0_*``, ``rc2_*``, ``rc4_*``, ``rc6_*``
+     - left edge, each at its partition's render pins
+   * - ``rc1_*``, ``rc3_*``, ``rc5_*``, ``rc7_*``
+     - bottom edge under the right column, carried down on M7 over the partitions below
+       and buffered in the row channels
+   * - ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``
+     - bottom edge at the spine base
+   * - ``gs_*``, ``sp_*``
+     - notch edge of the top region (y = 60)
+   * - ``axi_*``
+     - right end of the foot (x = 470)
+   * - ``scan_*``
+     - top edge of the vertical arm (y = 431)
+
+Partitions route on M1 to M6 and take their supply from M6 straps. The top routes up to M7
+and lays M7 straps over the whole L.
+
+Clocks
+------
+
+``clk_core`` enters at the spine base and runs up the spine as a trunk. Each partition's
+clock pin sits at mid-height of its spine edge, so a tap of the trunk reaches the two
+partitions of a row with equal branches. The partitions use ``clk_core`` only.
+
+``clk_axi`` is the chip's divide-by-two of ``clk_core``, and each of its rising edges is
+aligned with a rising edge of ``clk_core``. The constraints define it as a generated clock at
+its port, divided by two from ``clk_core``, so paths between the two domains are timed as
+synchronous at one core period and need no synchronizer. The ``axi_*`` ports are budgeted
+against ``clk_axi``. No multicycle path is declared between the domains. ``clk_axi`` clocks
+only the AXI4-Lite slave and the settings registers in the top region.
+
+The modes are ``func`` and ``shift``, and each is set by case analysis on ``scan_en`` and
+``scan_mode`` (both 0 in ``func``, both 1 in ``shift``). In ``shift`` both clock ports carry
+the 5 ns tester clock in phase. Capture runs at that clock, so the capture paths are
+functional paths at a longer period and need no separate mode.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are active low. Each is sampled by two plain flops in its
+domain, so both assertion and release are synchronous. Every other flop has a synchronous
+reset, because no ASAP7 scan flop has a reset pin. The core reset then passes a two-stage
+register pipeline in the spine, and all ``clk_core`` registers of both levels see it in the
+same cycle. In ``scan_mode`` the synchronizers are held out of reset.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Synchronizer
+     - Spine pipeline
+     - Clearing edge
+     - Margin
+   * - ``rst_core_n``
+     - 6 core cycles
+     - 2
+     - 2
+     - 1
+     - 1
+   * - ``rst_axi_n``
+     - 4 AXI cycles
+     - 2
+     -
+     - 1
+     - 1
+
+The synchronizer and pipeline flops have no reset and can start in any state. The pin must
+therefore stay low until the assertion has passed through all of them and every register has
+been cleared on one edge. A single clearing edge drains all pipelines, because the registers
+reset synchronously. The extra cycle covers a first stage that samples the pin just after it
+falls.
+
+A core reset alone clears the core side of both levels, including the working copy of the
+settings. While it lasts, ``gs_ready`` and ``rt_ready`` are low and ``sp_valid`` and the
+``rc<n>_valid`` outputs stay low. The AXI registers keep their values, and a counter or table read
+waits until the core leaves reset. An AXI reset alone clears the settings registers and the
+AXI4-Lite handshakes, whose ready and valid outputs drop, and returns ``CTRL.COMMIT`` to 0.
+The core goes on binning and draining with the working copy that it holds. *Ports and
+registers* gives the full outcome of each case.
+
+Render cores and their return path must be reset with ``rst_core_n``, and held until no return
+word for a list sent before the reset can arrive. Such a word would otherwise be counted
+against a list of the new pass. The testbench resets its render-core models with the binner.
+
+Scan
+----
+
+Scan flops replace every flop except the first stage of each reset synchronizer. A partition
+has 8 chains of at most 600 flops. The top has separate chains for each clock domain, chains 64 to
+67 on ``clk_core`` and chains 68 and 69 on ``clk_axi``. At the top, ``scan_in`` and
+``scan_out`` are 70-bit buses, and chain 8p + c is chain c of partition p. Clock gates are
+``ICGx1`` cells behind a wrapper, with the test enable on ``scan_en`` so that gated flops
+shift. Chains are stitched by location after a first global placement to keep their wiring
+short.
+
+A partition needs about 4,100 flops (the 256 fill counts alone take 1,024), so its chains
+come to about 515 flops each. This count is an estimate until the first synthesis.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Per partition
+     - In all
+     - Size (um)
+     - Area (um2)
+     - Use
+   * - ``fakeram7_256x32``
+     - 8
+     - 64
+     - 8.36 x 42.0
+     - 351.1
+     - list bank, slot k of every list in bank k
+   * - ``fakeram7_64x256``
+     - 1
+     - 8
+     - 33.25 x 46.8
+     - 1,556.1
+     - transmittance table, one word per tile in 16 of its words
+
+Sizes are taken from the kit's LEF. The kit has a simulation model of the 256x32 but only a
+black box of the 64x256, so the project writes the model of the 64x256. Both macros have
+typical-only Liberty views, so all SRAM timing figures in this project is an estimate. Each
+macro is instantiated behind a wrapper.
+
+Slices per pass
+---------------
+
+``NUM_SLICES`` sets the lists of a partition (16 per slice), the fill counts and the slice
+registers, and it drives the partition's size more than anything else. The specification
+accepts 12 to 16. The value is set once in the package ``bin_pkg``, because a hardened
+partition is instantiated with no parameter override, and it is chosen to come nearest
+24,000 cells per partition. The package holds 16 today, and the choice is recorded with the
+first synthesis in ``runs/``.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Size
+     - Value
+     - Set by
+   * - Intake queue
+     - 8 entries
+     - credit round trip of about 6 cycles
+   * - Spill buffer at the spine base
+     - 8 credits a partition
+     - the same round trip
+   * - Output buffer
+     - 16 entries
+     - 6 cycles from decision to release plus a list of 8
+   * - Return pin to drain decision
+     - 4 to 5 cycles
+     - limit of 7 cycles
+   * - Drain decision to render port
+     - 5 cycles
+     - bank read, bank registers, two sorter stages, port register
+   * - Bank row
+     - about 99 um of 150 um
+     - 8 banks and 4 pin channels
+   * - Table pin edge
+     - 521 pins on 46.8 um
+     - at least 15 um of logic in front of it
+   * - Partition utilization
+     - 53%
+     - macros take 30% of the core
+   * - Bottom channel
+     - about 150 nets
+     - about 450 tracks
+   * - Spine at its base
+     - about 980 nets
+     - about 1,350 vertical tracks
+   * - E7 render path
+     - 460 to 510 ps
+     - 523 ps left at 1,111 ps
+
+Intake queue and spill credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word leaves the top's broadcast register in cycle 0, is held by the spine register in
+cycle 1 and by the partition's input register in cycle 2, and enters the queue in cycle 3. If
+it leaves the queue at once, its credit is in the partition's credit register in cycle 4 and
+in the spine register in cycle 5, and the top's counter takes it at the end of that cycle.
+The credit can be spent again in cycle 6, so a partition needs 6 entries to take a word each
+cycle. The queue has 8, which leaves two cycles of margin. Spill words cross the same
+registers in the other direction, so the 8 credits for each partition's buffer at the spine
+base let one partition spill a word each cycle while the others are quiet.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The drain reserves room in the output buffer for a whole list when it decides to send it, and
+an entry's room is free for the decision in the cycle after the entry leaves the port. One-entry
+lists sent back to back therefore hold 6 entries at once. To start the next list with no gap,
+its decision must come 5 cycles before the current list's last entry leaves, while up to 8
+entries of a full list are still reserved. Both cases fit in 14 entries, so the buffer has 16.
+It can be laid out as two 8-entry halves, but it is managed as one FIFO whose entries are
+reserved by list length, not as one buffer per list.
+
+Return path
+~~~~~~~~~~~
+
+A return word at the pin in cycle c is held by the pin register at the outer corner in
+c + 1, by the spine register in c + 2 and by the partition's input register in c + 3. It is
+compared with the threshold in that cycle, and the tile's mask flops take the result at its
+end. The drain decision sees the word in c + 4, or in c + 5 if the upper rows need one more
+spine register, against the limit of c + 7.
+
+Drain to render port
+~~~~~~~~~~~~~~~~~~~~
+
+The decision in cycle d gives the banks their address, and the banks read at the end of d.
+The bank output registers take the eight entries at the end of d + 1, the two sorter stages
+take three compare layers each in d + 2 and d + 3, and the sorted entries are written into the
+output buffer. The buffer's head register, which drives ``rc_*``, is loaded at the end of
+d + 4, and the first entry is offered in d + 5. The sorter therefore gets two register stages,
+not three. The drain finds the next live, non-empty list with a priority encoder, so skipping
+empty lists and dead tiles costs no cycle.
+
+Bank row and table
+~~~~~~~~~~~~~~~~~~
+
+Eight banks and four 8 um channels take 8 x 8.36 + 4 x 8 = 98.9 um, so the row is about 99
+um long with the pairs back to back. The table's 521 signal pins sit on its 46.8 um edge. To
+leave that edge they need 10.7 um of vertical tracks at full use (M3 at 36 nm and M5 at 48 nm
+give 48.6 tracks per um), or about 14 um at the usual derating, which is more than a 10 um
+plain channel gives. With the table at the spine end, 150 - 99 - 33.25 = 17.75 um of logic
+stands between the row and the table's pin edge, which meets the 15 um required.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is counted as standard cells, taps and macros over the core. The macros of a
+partition take 8 x 351.1 + 1,556.1 = 4,365 um2, which is 30% of a 150 x 98 um core
+(14,700 um2). At 53% this leaves about 3,430 um2 for standard cells and taps. An estimated
+4,100 scan flops at 0.36 um2 and 20,000 other cells at about 0.09 um2 come to about
+3,300 um2, so 53% is close to what 24,000 cells need. These figures are estimates until the
+first placement.
+
+Bottom channel and spine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the spill merge sits at the spine base, the channel under E1 carries only the merged
+spill stream (46 nets with its handshake), the broadcast word and valids (59), the credits (8)
+and one shared read path for counters and tables with a few control and status nets (about
+45). That is about 150 nets against about 450 horizontal tracks in 10 um (M2, M4 and M6 at
+about 70% use). The return bus, about 270 nets, runs under E0 from the corner to the spine base
+and shares that part of the channel with nothing else.
+
+At its base the spine carries the per-partition nets of all eight partitions (about 81 each,
+mostly spill words and table read data) and about 330 shared nets (broadcast, return, table
+address, reset). That is about 980 nets against about 1,350 vertical tracks in 30 um (M3, M5
+and M7 at about 70% use). If the first top placement shows congestion there, the table read
+data can be merged row by row before it reaches the base.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spine registers stand at each row beside the partitions' pins, so each spine-side port
+of a partition is a short path to or from a top register. The long runs up the spine are
+register to register inside the top and have a whole cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - Ports
+     - External delay
+     - 870 MHz
+     - 900 MHz
+     - Left to the partition at 900 MHz
+   * - Inputs from spine registers (``bc_*``, ``sp_credit``, ``rt_*``, ``tr_req``,
+       ``tr_addr``, ``cfg_skip``, ``rst_n``, ``part_id``)
+     - 30%
+     - 345 ps
+     - 333 ps
+     - 745 ps
+   * - Outputs to spine registers (``bc_credit``, ``sp_*``, ``tr_ack``, ``tr_data``,
+       ``st_*``)
+     - 30%
+     - 345 ps
+     - 333 ps
+     - 745 ps
+   * - ``rc_valid``, ``rc_last``, ``rc_end``, ``rc_data``
+     - 80%
+     - 920 ps
+     - 889 ps
+     - 189 ps
+   * - ``rc_ready``
+     - 75%
+     - 862 ps
+     - 833 ps
+     - 245 ps
+   * - ``scan_*`` in mode ``shift``
+     - 40% of 5,000 ps
+     - 2,000 ps
+     - 2,000 ps
+     - 2,967 ps
+
+The render outputs must be driven straight from flops. Their 80% leaves the partition about
+190 ps from its clock pin to the port, and the other 30% of the period above the top's 49.95%
+pays for the run through the top. ``rc_ready`` enters the top at a far pin and crosses it, so
+it gets an input delay of 75% and may drive only the output buffer's head register and read
+pointer.
+
+E7 render path
+~~~~~~~~~~~~~~
+
+The render port of E7 runs about 330 um on M7 from the top row down to the bottom edge. At
+1,111 ps, 523 ps are left after the 555 ps port budget and the 33 ps uncertainty, and the path
+from E7's output flop to the pin is estimated at 460 to 510 ps. The path is measured at the
+first top placement. If it fails, the fallback is a register slice in a row channel.
+
+Throughput
+----------
+
+Each partition takes one tile entry a cycle and sends one sorted entry a cycle when nothing
+stalls it. The testbench's sustained workload (``test=workload``) measures this and prints
+two figures, each of which must be at least 990.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ``intake_per_kcycle``
+     - tile entries taken per 1,000 cycles by a partition while its intake queue is not empty,
+       mean over the eight partitions
+   * - ``drain_per_kcycle``
+     - sorted entries sent per 1,000 cycles by a partition while it has a live, non-empty list
+       left in the pass that it drains and its render port is ready, mean over the eight
+       partitions
+
+The testbench prints them as ``FIGURE intake_per_kcycle N`` and ``FIGURE drain_per_kcycle N``,
+measured at the ports. Because the banks hold one pass, a partition takes no entry while it
+drains, so the workload sends each pass only after every partition has sent the previous pass's
+end beat. The intake queues are then empty during every drain, and the cycles in which a queue
+is not empty are binning cycles. The workload keeps ``sp_ready`` and all ``rc<n>_ready`` inputs
+high, and its render-core models return each list's word within a few cycles. The same run gives the switching activity for the power
+analysis. The run with back-to-back one-entry lists (``test=one_entry``) also prints
+``drain_per_kcycle``.
