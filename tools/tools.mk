@@ -1,0 +1,19 @@
+# Tools and their options
+
+# Pin the thread count, so that runs repeat exactly
+THREADS := 6
+
+# Synthesis, by its own script, in RVT and LVT at the slow corner
+SYNTH := env THREADS=$(THREADS) SYNTH_VT="RVT LVT" gatesyn tools/synth.tcl
+
+# Layout, in OpenROAD's Tcl
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence of a netlist against the RTL
+EQUIV := tools/eqcheck/run.sh
+
+# Constraint lines that matched nothing or could not run, in any log
+SDC_CHECK := tools/hooks/sdc_check.sh
+
+# Pictures, drawn by OpenROAD itself
+PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
