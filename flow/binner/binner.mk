@@ -1,0 +1,56 @@
+# Binner top layout
+
+BINNER_THREADS ?= 4
+BINNER_BUILD ?= build/binner
+BINNER_NETLIST ?= build/binner/synth.v
+BINNER_SDC ?= constraints/binner.func.sdc
+PART_ABSTRACT ?= build/bin_engine/abstract
+PART_LEF ?= $(PART_ABSTRACT)/bin_engine.lef
+PART_LIB_SS ?= $(PART_ABSTRACT)/bin_engine_SS.lib
+BIN_ENGINE_PLACED_DEF ?= build/bin_engine/4_placed.def
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+# Run the top's layout on its own thread count
+BINNER_PNR = $(subst -threads $(THREADS),-threads $(BINNER_THREADS),$(PNR))
+BINNER_ENV = env THREADS=$(BINNER_THREADS) PERIOD=$(PERIOD) BUILD_DIR=$(BINNER_BUILD) NETLIST=$(BINNER_NETLIST) \
+  SDC=$(BINNER_SDC) PART_LEF=$(PART_LEF) PART_LIB_SS=$(PART_LIB_SS)
+BINNER_VIEWS = flow/binner/views.tcl flow/common/physical.tcl flow/common/libraries.tcl $(PART_LEF) $(PART_LIB_SS)
+
+.PHONY: binner binner-floorplan binner-place binner-groute binner-picture \
+	check-floorplan-binner check-floorplan-bin_engine
+
+binner: binner-groute binner-picture
+
+binner-floorplan: synth-binner
+	@$(STAGE) $(BINNER_BUILD)/2_floorplan $(BINNER_BUILD)/2_floorplan.odb -- flow/binner/floorplan.tcl \
+	  flow/binner/pdn.tcl flow/common/scan_swap.tcl $(BINNER_VIEWS) $(BINNER_NETLIST) $(TOP_SDC) -- \
+	  $(BINNER_ENV) $(BINNER_PNR) flow/binner/floorplan.tcl
+
+binner-place: binner-floorplan
+	@$(STAGE) $(BINNER_BUILD)/3_place $(BINNER_BUILD)/3_place.odb -- flow/binner/place.tcl flow/binner/scan_stitch.tcl flow/binner/render_path.tcl \
+	  flow/common/figures.tcl flow/common/checks.tcl $(BINNER_VIEWS) $(BINNER_BUILD)/2_floorplan.odb $(TOP_SDC) -- \
+	  $(BINNER_ENV) $(BINNER_PNR) flow/binner/place.tcl
+
+binner-groute: binner-place
+	@$(STAGE) $(BINNER_BUILD)/4_groute $(BINNER_BUILD)/4_groute.odb -- flow/binner/groute.tcl flow/binner/render_path.tcl flow/common/figures.tcl \
+	  $(BINNER_VIEWS) $(BINNER_BUILD)/3_place.odb $(TOP_SDC) -- \
+	  $(BINNER_ENV) $(BINNER_PNR) flow/binner/groute.tcl
+
+binner-picture: binner-place
+	@$(STAGE) $(BINNER_BUILD)/picture $(BINNER_BUILD)/placed.png -- flow/binner/image.tcl flow/common/physical.tcl \
+	  $(PART_LEF) $(BINNER_BUILD)/3_place.def -- \
+	  $(BINNER_ENV) $(PICTURE) flow/binner/image.tcl
+
+# Hold the placed levels to the floorplan and scan targets
+check-floorplan-binner: binner-place
+	python3 scripts/check_floorplan.py binner --def $(BINNER_BUILD)/3_place.def \
+	  $(foreach lef,$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PART_LEF),--lef $(lef)) \
+	  --flow flow/binner --render-report $(BINNER_BUILD)/reports/place_render7.rpt \
+	  $(if $(wildcard $(BINNER_BUILD)/4_groute.guide),--guide $(BINNER_BUILD)/4_groute.guide)
+
+check-floorplan-bin_engine:
+	python3 scripts/check_floorplan.py bin_engine --def $(BIN_ENGINE_PLACED_DEF) \
+	  $(foreach lef,$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram7_64x256.lef,--lef $(lef)) \
+	  --flow flow/bin_engine
