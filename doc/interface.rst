@@ -345,9 +345,9 @@ Top-level ports, ``binner``
      - shift enable, test mode; both 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 70, 70
-     - chain ``8p + c`` is chain c of partition p; chains 64 to 67 are the top's
-       ``clk_core`` chains and 68 to 69 its ``clk_axi`` chains
+     - 79, 79
+     - chain ``8p + c`` is chain c of partition p; chains 64 to 75 are the top's
+       ``clk_core`` chains and 76 to 78 its ``clk_axi`` chains
 
 Every valid/ready port follows the usual rule: a transfer happens on a rising edge where both
 are high, a valid once raised stays high with its data steady until the transfer, and a ready

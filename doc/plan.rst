@@ -315,8 +315,9 @@ Scan
 
 Scan flops replace every flop except the first stage of each reset synchronizer. A partition
 has 8 chains of at most 600 flops. The top has separate chains for each clock domain, chains 64 to
-67 on ``clk_core`` and chains 68 and 69 on ``clk_axi``. At the top, ``scan_in`` and
-``scan_out`` are 70-bit buses, and chain 8p + c is chain c of partition p. Clock gates are
+75 on ``clk_core`` and chains 76 to 78 on ``clk_axi``, so that its 8,150 flops (first synthesis)
+also sit on chains of at most 600. At the top, ``scan_in`` and ``scan_out`` are 79-bit buses,
+and chain 8p + c is chain c of partition p. Clock gates are
 ``ICGx1`` cells behind a wrapper, with the test enable on ``scan_en`` so that gated flops
 shift. Chains are stitched by location after a first global placement to keep their wiring
 short.

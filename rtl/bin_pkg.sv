@@ -24,8 +24,8 @@ package bin_pkg;
 
   // scan chains
   localparam int PART_CHAINS = 8;
-  localparam int TOP_CORE_CHAINS = 4;
-  localparam int TOP_AXI_CHAINS = 2;
+  localparam int TOP_CORE_CHAINS = 12;
+  localparam int TOP_AXI_CHAINS = 3;
   localparam int SCAN_W = NUM_PARTS * PART_CHAINS + TOP_CORE_CHAINS + TOP_AXI_CHAINS;
 
 endpackage
