@@ -1,0 +1,20 @@
+// Simulation model of ICGx1_ASAP7_75t_R
+module ICGx1_ASAP7_75t_R (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Latch the enable while the clock is low, so GCLK never glitches
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
