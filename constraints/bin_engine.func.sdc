@@ -47,8 +47,8 @@ set_input_delay {*}$outside -min 0 [get_ports rc_ready]
 set_output_delay {*}$outside -max [expr {0.80 * $PERIOD}] $render_outputs
 set_output_delay {*}$outside -min 0 $render_outputs
 
-# Scan chain ends, straight from the top's scan ports
-set_input_delay {*}$outside -max [expr {0.40 * $PERIOD}] $scan_inputs
+# Scan chain ends, which run up to the top's scan ports over the partitions above
+set_input_delay {*}$outside -max [expr {0.70 * $PERIOD}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.40 * $PERIOD}] $scan_outputs
+set_output_delay {*}$outside -max [expr {0.70 * $PERIOD}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -28,17 +28,17 @@ set render_outputs [get_ports {rc*_valid rc*_last rc*_end rc*_data[*] rt_ready}]
 set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 
-# Split the chains by clock. Chains 68 and 69 hold the clk_axi registers
+# Split the chains by clock. Chains 76 to 78 hold the clk_axi registers
 set core_chain_in {}
 set core_chain_out {}
-for {set chain 0} {$chain < 68} {incr chain} {
+for {set chain 0} {$chain < 76} {incr chain} {
   lappend core_chain_in "scan_in\[$chain\]"
   lappend core_chain_out "scan_out\[$chain\]"
 }
 set scan_core_inputs [get_ports [concat scan_en scan_mode $core_chain_in]]
 set scan_core_outputs [get_ports $core_chain_out]
-set scan_axi_inputs [get_ports {scan_in[68] scan_in[69]}]
-set scan_axi_outputs [get_ports {scan_out[68] scan_out[69]}]
+set scan_axi_inputs [get_ports {scan_in[76] scan_in[77] scan_in[78]}]
+set scan_axi_outputs [get_ports {scan_out[76] scan_out[77] scan_out[78]}]
 
 # Drive and load the boundary
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

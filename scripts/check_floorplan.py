@@ -34,7 +34,7 @@ CHAINS_PER_PARTITION = 8
 CHAIN_MAX = 600
 TABLE_CLEARANCE = 15.0
 FREE_AREA_DENSITY_MAX = 65.0
-TOP_CHAINS = 6
+TOP_CHAINS = 15
 
 
 class CheckError(Exception):
@@ -557,11 +557,9 @@ def check_chains(report, design, lef, level, chain_count, partitions=None):
         else:
             lengths.append(len(flops))
             clocks = {clock_source(design, lef, pin_net, drivers, pin_net.get((flop, "CLK")), cache) for flop in flops}
-            most = CHAIN_MAX if partitions is None else math.inf
             report.measure(f"{level} scan chain {bit}", f"{len(flops)} flops on {','.join(sorted(map(str, clocks)))} to {end}",
-                           f"1 to {CHAIN_MAX} flops, one clock, own scan_out" if partitions is None
-                           else "one clock, own scan_out",
-                           own and 0 < len(flops) <= most and len(clocks) == 1 and None not in clocks)
+                           f"1 to {CHAIN_MAX} flops, one clock, own scan_out",
+                           own and 0 < len(flops) <= CHAIN_MAX and len(clocks) == 1 and None not in clocks)
     for index, bits in sorted(through.items()):
         good = [b for b in bits if isinstance(b, int)]
         report.measure(f"{level} partition {index} chains", f"{len(good)} of {CHAINS_PER_PARTITION} through",

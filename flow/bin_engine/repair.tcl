@@ -8,9 +8,10 @@ set SCAN_FREE 1
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# Repair slew, load and fanout, then legalize
+# Repair slew, load, fanout and setup, then legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 

@@ -230,8 +230,8 @@ foreach name $names {
 # Repeat the long wires in the row channels
 # A render wire of the right column runs down over the partitions below its own, and a scan
 # wire runs up over the partitions above. Each gets one repeater in every row channel that it
-# crosses, right under or over its top pin. The repeaters are fixed and kept from repair, so
-# the far partitions' paths do not depend on what repair makes of a 300 um net.
+# crosses, right under or over its top pin. The repeaters and their nets are fixed and kept
+# from repair, so the far partitions' paths do not depend on what repair makes of a 300 um net.
 set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -273,6 +273,7 @@ proc repeat_port {port channels} {
   set current [$bterm getNet]
   set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
   set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set nets [list $current]
   $bterm disconnect
   foreach channel $channels {
     set bottom [expr {$bottom_channel + ($channel + 1) * $part_h + $channel * $row_channel}]
@@ -293,10 +294,14 @@ proc repeat_port {port channels} {
       [$repeater findITerm A] connect $next
     }
     $repeater setDoNotTouch 1
+    lappend nets $next
     set current $next
     incr repeaters
   }
   $bterm connect $current
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
 }
 
 # Repeat render wires down the right column
