@@ -29,13 +29,12 @@ synth-bin_engine:
 	@$(STAGE) $(PART)/synth $(PART)/synth.v -- tools/synth.tcl tools/tools.mk $(PART_SDC) $(PART_RTL) -- \
 	  env PERIOD=$(PERIOD) SYNTH_MACROS="fakeram7_256x32 fakeram7_64x256" $(SYNTH) bin_engine $(PART)/synth.v constraints/bin_engine.func.sdc $(PART_RTL)
 
-# The top reads the partition's slow view once the abstract exists, and a black box before that
-PART_VIEW := $(wildcard $(PART)/abstract/bin_engine_SS.lib)
-TOP_PART := $(if $(PART_VIEW),,rtl/part/bin_engine.sv)
-synth-binner:
-	@$(STAGE) $(TOP)/synth $(TOP)/synth.v -- tools/synth.tcl tools/tools.mk $(TOP_SDC) $(TOP_RTL) $(TOP_PART) $(PART_VIEW) -- \
-	  env PERIOD=$(PERIOD) SYNTH_MACROS="$(PART_VIEW)" SYNTH_BLACKBOX="$(if $(PART_VIEW),,bin_engine)" \
-	  $(SYNTH) binner $(TOP)/synth.v constraints/binner.func.sdc $(TOP_RTL) $(TOP_PART)
+# The top reads the partition's slow view, written from its placed database
+PART_VIEW := $(PART)/abstract/bin_engine_SS.lib
+synth-binner: bin_engine-abstract
+	@$(STAGE) $(TOP)/synth $(TOP)/synth.v -- tools/synth.tcl tools/tools.mk $(TOP_SDC) $(TOP_RTL) $(PART_VIEW) -- \
+	  env PERIOD=$(PERIOD) SYNTH_MACROS="$(PART_VIEW)" SYNTH_BLACKBOX="" \
+	  $(SYNTH) binner $(TOP)/synth.v constraints/binner.func.sdc $(TOP_RTL)
 
 # Partition layout, one saved database a stage
 bin_engine: bin_engine-groute
@@ -91,3 +90,27 @@ clean-bin_engine:
 	rm -rf $(PART)
 
 -include flow/binner/binner.mk
+
+# Sign-off checks that CI runs on every landing
+SIGNOFF := signoff run
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci bench mutants early check-floorplan ci-layout
+
+bench:
+	$(SIGNOFF) signoff/binner.toml --only lock,design,bench --out $(SIGNOFF_OUT)/binner.bench
+	$(SIGNOFF) signoff/bin_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bin_engine.bench
+
+mutants:
+	$(SIGNOFF) signoff/binner.toml --only mutants --out $(SIGNOFF_OUT)/binner.mutants
+
+early: bin_engine-repair binner-place
+	$(SIGNOFF) signoff/bin_engine.toml --early $(PART)/4_placed.def --out $(SIGNOFF_OUT)/bin_engine.early
+	$(SIGNOFF) signoff/binner.toml --early $(TOP)/3_place.def --out $(SIGNOFF_OUT)/binner.early
+
+ci-layout: ci-flow bin_engine-repair bin_engine-abstract binner-place
+
+check-floorplan: ci-layout
+	@$(MAKE) --no-print-directory check-floorplan-bin_engine check-floorplan-binner
+
+ci: bench mutants ci-layout early check-floorplan
