@@ -42,13 +42,20 @@ module list_sorter
   end
 
   // Mark slots past the list's length empty, so they sort last
+  // An empty slot's bank word is stale or was never written, so its key is zeroed to keep
+  // every compare of the network independent of it.
   logic [3:0] read_length;
   element_t   layer0 [SLOTS];
 
   assign read_length = read_sideband[27:24];
 
   for (genvar k = 0; k < SLOTS; k++) begin : slot
-    assign layer0[k] = {4'(k) >= read_length, bank_data[k][31:24], 3'(k), bank_data[k][23:0]};
+    logic       empty;
+    logic [7:0] key;
+
+    assign empty = 4'(k) >= read_length;
+    assign key = empty ? 8'h00 : bank_data[k][31:24];
+    assign layer0[k] = {empty, key, 3'(k), bank_data[k][23:0]};
   end
 
   // Layers 1 to 3 sort each half
