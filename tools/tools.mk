@@ -17,3 +17,6 @@ SDC_CHECK := tools/hooks/sdc_check.sh
 
 # Pictures, drawn by OpenROAD itself
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Four-state simulation of the top-level testbench
+SIM := poppy sim -f tb/files.f --top binner_tb --seed 1
