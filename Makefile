@@ -91,18 +91,41 @@ clean-bin_engine:
 
 -include flow/binner/binner.mk
 
+# Testbench runs in the four-state simulator, as design.json lists them
+SIM_RUNS := workload one_entry late_returns dropped_last spills config_loads reset_core reset_axi reset_both \
+	registers random,seed=1 random,seed=2
+
+.PHONY: sim
+sim:
+	@mkdir -p $(BUILD)/sim
+	@failed=0; for run in $(SIM_RUNS); do \
+	  args="+test=$$(echo $$run | sed 's/,/ +/')"; \
+	  if $(SIM) $$args +period_ns=1.1111 > $(BUILD)/sim/$$run.log 2>&1 && tail -1 $(BUILD)/sim/$$run.log | grep -q "^BENCH PASS"; then \
+	    echo "sim: $$run passed"; else echo "sim: $$run FAILED, see $(BUILD)/sim/$$run.log"; failed=1; fi; \
+	done; exit $$failed
+
 # Sign-off checks that CI runs on every landing
-SIGNOFF := signoff run
+SIGNOFF := signoff run -j 4
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci bench mutants early check-floorplan ci-layout
+.PHONY: ci bench bench-binner bench-bin_engine mutants mutants-binner mutants-bin_engine early \
+	check-floorplan ci-layout ci-checks
 
-bench:
+bench: bench-binner bench-bin_engine
+
+bench-binner:
 	$(SIGNOFF) signoff/binner.toml --only lock,design,bench --out $(SIGNOFF_OUT)/binner.bench
+
+bench-bin_engine:
 	$(SIGNOFF) signoff/bin_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bin_engine.bench
 
-mutants:
+mutants: mutants-binner mutants-bin_engine
+
+mutants-binner: bench-binner
 	$(SIGNOFF) signoff/binner.toml --only mutants --out $(SIGNOFF_OUT)/binner.mutants
+
+mutants-bin_engine: bench-bin_engine
+	$(SIGNOFF) signoff/bin_engine.toml --only mutants --out $(SIGNOFF_OUT)/bin_engine.mutants
 
 early: bin_engine-repair binner-place
 	$(SIGNOFF) signoff/bin_engine.toml --early $(PART)/4_placed.def --out $(SIGNOFF_OUT)/bin_engine.early
@@ -113,4 +136,12 @@ ci-layout: ci-flow bin_engine-repair bin_engine-abstract binner-place
 check-floorplan: ci-layout
 	@$(MAKE) --no-print-directory check-floorplan-bin_engine check-floorplan-binner
 
-ci: bench mutants ci-layout early check-floorplan
+ci-checks: ci-layout
+	@$(MAKE) --no-print-directory early check-floorplan
+
+# The three branches share no files, so they run side by side
+ci:
+	@$(MAKE) --no-print-directory sim
+	@$(MAKE) --no-print-directory -j 3 mutants-binner mutants-bin_engine ci-checks
+
+-include flow/backend.mk

@@ -1,6 +1,8 @@
 # Layout picture
 
-# Read the kit LEF and the stage's DEF, then draw it
+# Read the kit LEF and the stage's DEF
 source flow/common/physical.tcl
 read_def $::env(PICTURE_DEF)
-save_image -width 1600 $::env(PICTURE_OUT)
+
+# Draw cells, macros and pins without the grid
+save_image -width 1200 -display_option {Layers/* false} -display_option {Nets/* false} $::env(PICTURE_OUT)

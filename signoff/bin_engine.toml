@@ -1,0 +1,78 @@
+# Bin-engine partition, base revision at 870 MHz
+include = "signoff/bin_engine.limits.toml"
+design = "designs/bin_engine.json"
+
+[files]
+synth = "build/bin_engine/synth.v"
+def = "build/bin_engine/final.def"
+gds = "build/bin_engine/final.gds"
+
+# Functional mode at the base revision's period
+[[mode]]
+name = "func"
+sdc = ["constraints/bin_engine.func.sdc"]
+vars = { PERIOD = "1149.4" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bin_engine.shift.sdc"]
+
+# List banks and transmittance table, with the project's own models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Port budgets from the top floorplan
+[[timing.port]]
+name = ["rc_valid", "rc_last", "rc_end", "rc_data*"]
+modes = ["func"]
+output_pct = [0.0, 80.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rc_ready"]
+modes = ["func"]
+input_pct = [0.0, 75.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["bc_*", "rt_*", "sp_*", "tr_*", "cfg_*", "st_*", "part_id*", "rst_n", "scan_en"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan flops and chains come in after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

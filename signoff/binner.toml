@@ -1,0 +1,57 @@
+# Binner top level, base revision at 870 MHz
+include = "signoff/binner.limits.toml"
+design = "designs/binner.json"
+
+# clk_axi is the chip's divide-by-two of clk_core, its edges aligned with every other core edge
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/binner/synth.v"
+def = "build/binner/final.def"
+gds = "build/binner/final.gds"
+
+# Functional mode at the base revision's period
+[[mode]]
+name = "func"
+sdc = ["constraints/binner.func.sdc"]
+vars = { PERIOD = "1149.4" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/binner.shift.sdc"]
+
+# Hardened partition, from its own run
+[[macro]]
+name = "bin_engine"
+lef = "build/bin_engine/abstract/bin_engine.lef"
+gds = "build/bin_engine/final.gds"
+lib = { slow = "build/bin_engine/abstract/bin_engine_SS.lib", typical = "build/bin_engine/abstract/bin_engine_TT.lib", fast = "build/bin_engine/abstract/bin_engine_FF.lib" }
+
+# Memories inside the partition, with the project's own models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Resets enter through two plain flops in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "each reset is synchronized by two plain flip-flops in its own domain before any other register sees it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "scan_mode holds the synchronizers out of reset, so the reset pins reach no register in shift"
+
+# Scan flops and chains come in after the floorplan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
