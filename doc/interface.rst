@@ -40,10 +40,14 @@ clock. The AXI4-Lite ports belong to ``clk_axi``; every other port belongs to ``
 Both resets are active low and are sampled by two plain flip-flops in their own domain, so
 assertion and release are both synchronous. The core reset then passes a two-stage register
 pipeline in the spine, and every ``clk_core`` register of both levels sees it in the same
-cycle. A core reset therefore acts 4 core cycles after the pin and ends 4 core cycles after
-the pin is released. An AXI reset acts and ends 2 AXI cycles after its pin. The minimum
-lengths leave one cycle of margin for a first stage that samples the pin on its edge, and
-cover the four-phase handshakes between the domains.
+cycle. If edge k is the first rising edge of ``clk_core`` that samples ``rst_core_n`` low,
+every core register is cleared at edge k + 4 and at each edge after it until edge j + 3, where
+j is the first edge that samples the pin high again. The ports in the table are low from edge
+k + 4 until at least edge j + 4. An AXI reset works the same way with two stages: cleared from
+the second rising edge of ``clk_axi`` after the first one that samples ``rst_axi_n`` low, and
+released two AXI edges after the pin is sampled high. The minimum lengths leave one cycle of
+margin for a first stage that samples the pin on its edge, and cover the four-phase handshakes
+between the domains.
 
 A reset of one domain alone leaves the other running:
 
