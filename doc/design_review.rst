@@ -7,9 +7,11 @@ clock and power plans, and the design's own hazards. Rows 1 to 7 are the faults 
 review. Rows 8 to 14 were found later in the plan in the same way. Each fix is now part of
 the plan and of *Ports and registers*.
 
-A fault that loses or corrupts data is rated high, any other fault medium. The last column
-names the testbench run (``test=NAME``) or the layout run that covers the row. None of these
-runs has been made yet.
+Rows 1 to 7 keep the severity that the review gave them. Of the later rows, a fault that loses
+or corrupts data is rated high and any other fault medium. The last column names the
+testbench run (``test=NAME``) or the layout run that covers the row. Every testbench run named
+here passes in both simulators, and the layout runs are recorded in ``runs/`` (run 2 for row 7,
+runs 3 and 5 for row 6).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ runs has been made yet.
        every return was written to it. A slice of 16 one-entry lists with a return in each
        cycle either delays a return to about 20 cycles after the pin, against the limit of
        7, or halves the drain rate.
-     - medium
+     - high
      - Each return is compared with the threshold as it is written, and the block-live masks
        and dead bits are kept in flops for the drain. The SRAM port serves return writes,
        and AXI reads in free cycles.
@@ -65,7 +67,7 @@ runs has been made yet.
        back to back, the last Gaussian of pass n is still in the quantizer and is scaled with
        pass n + 1's settings, and a partition held by its render port at slice 9 masks
        slices 9 to 15 with the next pass's threshold.
-     - high
+     - medium
      - The quantizer loads its working copy at the pass boundary in its own pipeline. The
        threshold travels in the end-of-pass marker and each partition latches it there.
      - ``test=config_loads``: back-to-back passes with different settings, writes around
@@ -76,8 +78,8 @@ runs has been made yet.
      - medium
      - The spill merge and the overflow counters sit at the spine base, so about 150 nets
        cross.
-     - Global-route congestion of the bottom channel at the first top placement, recorded in
-       ``runs/``, and the floorplan check of channel widths
+     - Global-route congestion of the bottom channel at the top placements (109 to 138 nets
+       cross it, at 18.8% density in run 5), and the floorplan check of channel widths
    * - 7
      - In line with the bank row, the table leaves about 18 um of the 150 um row for margins,
        pair gaps and its pin side. Its 521 pins on one 46.8 um edge need 10.7 um of vertical
@@ -85,9 +87,8 @@ runs has been made yet.
      - medium
      - The table stands apart from the bank row at the spine end, with its pin edge facing
        the return logic across at least 15 um of logic.
-     - Global route of the first partition placement with no overflow at the table's pin
-       edge, recorded in ``runs/``, and the floorplan check of keep-outs and macro
-       orientation
+     - Global route of the partition placements (run 2E and run 5: no overflow at the
+       table's pin edge), and the floorplan check of keep-outs and macro orientation
    * - 8
      - The two 8-entry output buffers, used in turn per list, hold only two lists in flight.
        With 5 cycles from decision to port, one-entry lists leave at about 2 per 6 cycles
@@ -130,7 +131,8 @@ runs has been made yet.
      - high
      - Synchronizers of plain flops, with assertion and release both synchronous, and their
        latency counted in the minimum reset length.
-     - ``test=reset_axi``, and the clock-domain crossing check of sign-off
+     - ``test=reset_axi``; the clock-domain crossing check of sign-off needs the final
+       netlist and has not run yet
    * - 14
      - A pass could start with half-written slice settings, and a new threshold acted one
        pass early.
