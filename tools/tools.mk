@@ -20,3 +20,6 @@ PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # Four-state simulation of the top-level testbench
 SIM := poppy sim -f tb/files.f --top binner_tb --seed 1
+
+# Four-state simulation of a file list and top module, for the scan and reset checks
+DFT_SIM = poppy sim --threads 4 -nospecify --seed 1 -f $(1) --top $(2)
