@@ -137,7 +137,7 @@ check-floorplan: ci-layout
 	@$(MAKE) --no-print-directory check-floorplan-bin_engine check-floorplan-binner
 
 ci-checks: ci-layout
-	@$(MAKE) --no-print-directory early check-floorplan
+	@$(MAKE) --no-print-directory early check-floorplan dft
 
 # The three branches share no files, so they run side by side
 ci:
@@ -145,3 +145,4 @@ ci:
 	@$(MAKE) --no-print-directory -j 3 mutants-binner mutants-bin_engine ci-checks
 
 -include flow/backend.mk
+-include flow/dft.mk
