@@ -134,3 +134,5 @@ No run has been routed in detail, so no DRC count exists yet.
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.
+
+The project's own checks were each seen to fail on a bad input; see :doc:`checks_on_bad_inputs`.
