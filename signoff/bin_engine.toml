@@ -76,3 +76,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The return word's slice field is for the render core's own bookkeeping. The partition keys
+# a word by its tile alone, because the outstanding count keeps every word within its pass.
+[[allow]]
+what = "unread_input"
+names = ["rt_data[263]", "rt_data[264]", "rt_data[265]", "rt_data[266]"]
+reason = "slice field of the return word, which the partition does not need to place the word"
+
+# Power from the sustained workload at the base revision's period
+[power]
+workload = "test=workload +period_ns=1.1494"

@@ -55,3 +55,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Power from the sustained workload at the base revision's period
+[power]
+workload = "test=workload +period_ns=1.1494"
+
+# Reserved bits of the Gaussian word
+[[allow]]
+what = "unread_input"
+names = ["gs_data[121]", "gs_data[122]", "gs_data[123]", "gs_data[124]", "gs_data[125]", "gs_data[126]", "gs_data[127]"]
+reason = "gs_data[127:121] are reserved in the Gaussian word and ignored"
