@@ -570,15 +570,19 @@ def check_chains(report, design, lef, level, chain_count, partitions=None):
                    scan_flops > 0 and sum(lengths) == scan_flops)
 
 
+# Pins on the notch edges stand 0.1 um inside it, clear of the notch's routing blockage
+EDGE_TOLERANCE = 0.11
+
+
 def edge_of(rect, die):
     # Name the die edge that a pin shape touches, as (orientation, coordinate)
     _, x1, y1, x2, y2 = rect
     for (ax, ay), (bx, by) in zip(die, die[1:] + die[:1]):
         if abs(ay - by) < 1e-6 and min(ax, bx) - 1e-3 <= x1 and x2 <= max(ax, bx) + 1e-3:
-            if abs(y1 - ay) < 0.01 or abs(y2 - ay) < 0.01:
+            if abs(y1 - ay) < EDGE_TOLERANCE or abs(y2 - ay) < EDGE_TOLERANCE:
                 return ("horizontal", ay, (x1 + x2) / 2)
         if abs(ax - bx) < 1e-6 and min(ay, by) - 1e-3 <= y1 and y2 <= max(ay, by) + 1e-3:
-            if abs(x1 - ax) < 0.01 or abs(x2 - ax) < 0.01:
+            if abs(x1 - ax) < EDGE_TOLERANCE or abs(x2 - ax) < EDGE_TOLERANCE:
                 return ("vertical", ax, (y1 + y2) / 2)
     return None
 

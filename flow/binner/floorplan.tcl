@@ -59,9 +59,9 @@ proc row_y {index} {
 }
 dict for {index inst} $partitions {
   if {$index % 2 == 0} {
-    place_macro -macro_name [$inst getName] -location [list $left_x [row_y $index]] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $left_x [row_y $index]] -orientation R0
   } else {
-    place_macro -macro_name [$inst getName] -location [list $right_x [row_y $index]] -orientation MY -exact
+    place_macro -macro_name [$inst getName] -location [list $right_x [row_y $index]] -orientation MY
   }
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] x y
@@ -118,13 +118,18 @@ proc pin_location {edge position} {
     top    { return [list $position [expr {$die_h - $inset}]] }
     left   { return [list $inset $position] }
     right  { return [list [expr {$die_w - $inset}] $position] }
-    notch  { return [list $position [expr {$foot_h - $inset}]] }
+    notch  { return [list $position [expr {$foot_h - $inset - 0.1}]] }
   }
   error "unknown edge $edge"
 }
 
 proc place_one {name layer edge position} {
-  global pin_length
+  global pin_length pin_slots
+  lassign [dict get {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}} $layer] offset step
+  set slot [expr {round(($position - $offset) / $step)}]
+  while {[info exists pin_slots($layer,$edge,$slot)] || [info exists pin_slots($layer,$edge,[expr {$slot - 1}])] || [info exists pin_slots($layer,$edge,[expr {$slot + 1}])]} { incr slot }
+  set pin_slots($layer,$edge,$slot) 1
+  set position [expr {$offset + $slot * $step}]
   set width [expr {$layer eq "M7" ? 0.032 : 0.024}]
   if {$edge eq "left" || $edge eq "right"} {
     set size [list $pin_length $width]
