@@ -129,7 +129,7 @@ mutants-bin_engine: bench-bin_engine
 
 early: bin_engine-repair binner-place
 	$(SIGNOFF) signoff/bin_engine.toml --early $(PART)/4_placed.def --out $(SIGNOFF_OUT)/bin_engine.early
-	$(SIGNOFF) signoff/binner.toml --early $(TOP)/3_place.def --out $(SIGNOFF_OUT)/binner.early
+	$(SIGNOFF) signoff/binner.toml --early $(TOP)/3_place.def -D part_views=$(PART)/abstract --out $(SIGNOFF_OUT)/binner.early
 
 ci-layout: ci-flow bin_engine-repair bin_engine-abstract binner-place
 

@@ -5,6 +5,9 @@ design = "designs/binner.json"
 # clk_axi is the chip's divide-by-two of clk_core, its edges aligned with every other core edge
 related_clocks = [["clk_core", "clk_axi"]]
 
+[vars]
+part_views = "build/bin_engine/abstract_routed"
+
 [files]
 synth = "build/binner/synth.v"
 def = "build/binner/final.def"
@@ -20,12 +23,13 @@ vars = { PERIOD = "1149.4" }
 name = "shift"
 sdc = ["constraints/binner.shift.sdc"]
 
-# Hardened partition, from its own run
+# Hardened partition, from its own run. Views of the routed partition by default; CI's early
+# run on the placed top passes -D part_views=build/bin_engine/abstract, the placed partition's.
 [[macro]]
 name = "bin_engine"
-lef = "build/bin_engine/abstract/bin_engine.lef"
+lef = "$part_views/bin_engine.lef"
 gds = "build/bin_engine/final.gds"
-lib = { slow = "build/bin_engine/abstract/bin_engine_SS.lib", typical = "build/bin_engine/abstract/bin_engine_TT.lib", fast = "build/bin_engine/abstract/bin_engine_FF.lib" }
+lib = { slow = "$part_views/bin_engine_SS.lib", typical = "$part_views/bin_engine_TT.lib", fast = "$part_views/bin_engine_FF.lib" }
 
 # Memories inside the partition, with the project's own models
 [[macro]]
