@@ -2,11 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Timing is at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV, 33 ps setup and 8 ps hold uncertainty, at the 1,111 ps period,
-with ideal clocks. Hold is not repaired before the clock tree, so the hold column is a reading
-and not a target yet. Partition views were written from the placed partition, and the SRAMs
-have typical-only Liberty, so every figure here is an estimate until routing and extraction.
-No run has been routed in detail, so no DRC count exists yet.
+0.63 V, 100 C) with 5% OCV, 33 ps setup and 8 ps hold uncertainty, at the 1,111 ps period.
+Rows before the clock tree have ideal clocks, and hold is repaired only after the tree, so
+their hold column is a reading and not a target. The top reads the partition's views, and the
+SRAMs have typical-only Liberty, so every figure here is an estimate until sign-off. The DRC
+column counts the router's own violations; the DRC deck runs in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +131,46 @@ No run has been routed in detail, so no DRC count exists yet.
      - not run
      - 122,780.8
      - :doc:`trial_netlist`
+   * - 6
+     - bin_engine
+     - placement
+     - +65.8
+     - 0
+     - +21.8
+     -
+     - not run
+     - 7,584.6
+     - :doc:`first_route`
+   * - 6
+     - bin_engine
+     - routed
+     - -3.1
+     - -3.1
+     - +7.0
+     - 0
+     - 0
+     - 7,772.2
+     - :doc:`first_route`
+   * - 6
+     - binner
+     - placement
+     - -30.1
+     - -100.4
+     - +8.1
+     -
+     - not run
+     - 122,889.9
+     - :doc:`first_route`
+   * - 6
+     - binner
+     - routed
+     - +25.2
+     - 0
+     - +9.8
+     - 1 gcell at global route
+     - 0
+     - 124,475.5
+     - :doc:`first_route`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.
