@@ -290,7 +290,7 @@ proc repeat_port {port channels} {
     $repeater setOrient [dict get $row_orient $row_y]
     $repeater setLocation [free_spot $x $row_y [$repeater_master getWidth]] $row_y
     $repeater setPlacementStatus FIRM
-    set next [odb::dbNet_create $block $name]
+    set next [odb::dbNet_create $block "${name}_wire"]
     if {$output} {
       [$repeater findITerm A] connect $current
       [$repeater findITerm Y] connect $next
