@@ -304,6 +304,14 @@ proc repeat_port {port channels} {
     incr repeaters
   }
   $bterm connect $current
+
+  # Hand the port's name to the net that now reaches the port. Left on the partition's side,
+  # that name made the written netlist drive the port from both ends.
+  set port_side [lindex $nets end]
+  set partition_side [lindex $nets 0]
+  set port_net_name [$partition_side getName]
+  $partition_side rename "[string map {[ _ ] {}} $port]_partition"
+  $port_side rename $port_net_name
   foreach net $nets {
     $net setDoNotTouch 1
   }
