@@ -69,3 +69,9 @@ workload = "test=workload +period_ns=1.1494"
 what = "unread_input"
 names = ["gs_data[121]", "gs_data[122]", "gs_data[123]", "gs_data[124]", "gs_data[125]", "gs_data[126]", "gs_data[127]"]
 reason = "gs_data[127:121] are reserved in the Gaussian word and ignored"
+
+# Every register is a 32-bit word, and a write selects its bytes by axi_wstrb
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the byte offset within a 32-bit register; accesses are whole words and axi_wstrb selects the bytes of a write"
