@@ -108,6 +108,41 @@ The top takes about 13,000 hold buffers after the tree (its cell count grows fro
 59,235), mostly on input ports timed against registers at the far end of a tree about 400 ps
 deep. That is open.
 
-Sign-off of the routed partition at 1,149 ps passed slack (+30.9 ps setup, +10.9 ps hold at
-FF in the earlier routed run of the same scripts), clocks (17.6 ps skew, 210.6 ps latency),
-electrical, routing, DRC and LVS; its remaining failures are listed in the README.
+Sign-off
+--------
+
+A whole sign-off run of the routed partition at 1,149 ps, on the RTL and layout of commit
+fbddf59, gave ``SIGNOFF PASS bin_engine`` (setup +4.1 ps, hold +7.7 ps, 38.9 mW, clock skew
+17.6 ps in the earlier routed run of the same scripts). That run took the testbench from a
+working copy that was being extended at the time, which printed ``intake_per_kcycle 1039``.
+A figure above 1000 is a measurement fault of that version of the bench, so the run is not
+taken as the partition's sign-off, and its ``runs/signoff.csv`` was not kept. The committed
+bench gives 997.
+
+The first whole sign-off runs of the top found faults in the top's layout, two of which are
+fixed in later commits and not yet run again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Seen
+     - State
+   * - netlist reads (rtl, equiv, structure, crossings, power)
+     - each repeater's output net had the repeater's own name, so the written netlist could
+       not be read
+     - fixed: nets end in ``_wire``
+   * - structure
+     - 225 loops and 276 fighting drivers: a repeated port's original net stayed on the
+       partition's side, so the port was driven from both ends
+     - fixed: names swapped once the chain is built; ``--only structure`` then failed only
+       on the AXI byte-offset bits, now listed under ``[[allow]]``
+   * - lvs
+     - ``gds/cells: bin_engine is not drawn as in its library``
+     - open
+   * - slack
+     - hold -1.2 ps at FF, ``scan_in[32]`` into ``u_part4/scan_in[0]``, over the fixed scan
+       repeaters that repair may not pad
+     - open
+
+Not run again after the fixes: the top's whole sign-off, its power and IR drop.
