@@ -31,6 +31,50 @@ def depth_in_slice(rng, settings, slice_index):
     return rng.randrange(low, high)
 
 
+def fp32_parts(bits):
+    """Integer significand and exponent of a normal FP32 word, value = significand * 2^(exponent - 150)."""
+    return 0x800000 | (bits & 0x7FFFFF), (bits >> 23) & 0xFF
+
+
+def key_pair(depth, start, scale):
+    """Keys of a depth with the difference truncated to 24 bits and taken exactly."""
+    depth_significand, depth_exponent = fp32_parts(depth)
+    start_significand, start_exponent = fp32_parts(start)
+    scale_significand, scale_exponent = fp32_parts(scale)
+    base = min(depth_exponent, start_exponent)
+    exact = (depth_significand << (depth_exponent - base)) - (start_significand << (start_exponent - base))
+    surplus = max(0, exact.bit_length() - 24)
+    truncated = (exact >> surplus) << surplus
+    shift = base + scale_exponent - 300
+    keys = []
+    for diff in (truncated, exact):
+        product = diff * scale_significand
+        keys.append(product << shift if shift >= 0 else product >> -shift)
+    return keys
+
+
+def truncation_depths(rng, start, scale, low, high, count):
+    """Depths in [low, high) whose key changes when the difference is truncated to 24 bits."""
+    start_value = bm.fp32_value(start)
+    scale_value = bm.fp32_value(scale)
+    found = []
+    keys = list(range(1, 255))
+    rng.shuffle(keys)
+
+    # look around the depth at which each key begins
+    for key in keys:
+        middle = f32(float(start_value + key / scale_value))
+        for depth in range(middle - 4, middle + 5):
+            if not f32(low) <= depth < f32(high) or depth in found:
+                continue
+            truncated, exact = key_pair(depth, start, scale)
+            if truncated != exact and exact < 255:
+                found.append(depth)
+        if len(found) >= count:
+            return found[:count]
+    raise ValueError(f"only {len(found)} depths found above start {start:08x}")
+
+
 class Case:
     def __init__(self, name):
         self.name = name
@@ -163,7 +207,52 @@ def late_returns(rng):
         beats = full_window_beats(rng, settings, 1, 0x3000 + 0x100 * index)[:20]
         beats += full_window_beats(rng, settings, 1, 0x3080 + 0x100 * index)[:4]
         case.add(beats, settings, write_settings=False)
+
+    # every tile opening a slice behind a full list, in one partition or another
+    case.add(layout_beats(rng, settings, lambda part: opening_layout(part, [8]), 0x10000), settings,
+             write_settings=False)
+    case.add(layout_beats(rng, settings, lambda part: opening_layout(part, [2, 3, 6, 7]), 0x20000), settings,
+             write_settings=False)
     return case
+
+
+def opening_layout(part, lengths):
+    """Lists (slice, [(tile, length), ...]) of one partition in drain order.
+
+    Slice s opens at tile (s + 5 * part) % 16 with the next of the given lengths and
+    closes with a full list at tile 15, so that each opening list is decided right
+    after a full one. Over the partitions every tile opens a slice.
+    """
+    layout = []
+    for slice_index in range(bm.NUM_SLICES):
+        first = (slice_index + 5 * part) % bm.TILES
+        length = lengths[slice_index % len(lengths)]
+        if first == bm.TILES - 1:
+            layout.append((slice_index, [(first, bm.SLOTS)]))
+        else:
+            layout.append((slice_index, [(first, length), (bm.TILES - 1, bm.SLOTS)]))
+    return layout
+
+
+def layout_beats(rng, settings, layout_of, base_id):
+    """One single-tile Gaussian per entry, partitions interleaved."""
+    per_part = [[] for _ in range(bm.NUM_PARTS)]
+    for part in range(bm.NUM_PARTS):
+        gx, gy = part % 4, part // 4
+        for slice_index, lists in layout_of(part):
+            for tile, length in lists:
+                x = settings.x0 + gx * 4 + tile % 4
+                y = settings.y0 + gy * 4 + tile // 4
+                for _ in range(length):
+                    per_part[part].append((slice_index, x, y))
+        rng.shuffle(per_part[part])
+    beats = []
+    for index in range(max(len(entries) for entries in per_part)):
+        for part in range(bm.NUM_PARTS):
+            if index < len(per_part[part]):
+                slice_index, x, y = per_part[part][index]
+                beats.append(bm.Beat(base_id + len(beats), depth_in_slice(rng, settings, slice_index), x, x, y, y))
+    return beats
 
 
 def dropped_last(rng):
@@ -204,7 +293,46 @@ def dropped_last(rng):
     beats = [bm.Beat(0x600 + i, depth_in_slice(rng, settings, 7), 4, 19, 4, 11) for i in range(11)]
     beats.append(bm.Beat(0x6FF, settings.start[0] - 5, 4, 19, 4, 11))
     case.add(beats, settings, write_settings=False)
+
+    # starts just below powers of two, where truncating the difference moves the key
+    case.add(truncation_beats(rng, 0x700, 4, 4), truncation_settings(4, 4))
     return case
+
+
+def truncation_settings(x0, y0):
+    settings = uniform_settings(1.0, 1.0, 256.0, x0, y0, 0x3000)
+    starts = [0x3F7FFFFF, 0x407FFFFF, 0x417FFFFF, 0x42FFFFFF, 0x44400001]
+    scales = [f32(100.37), f32(20.0117), f32(2.50031), f32(0.660013), f32(0.190021)]
+    for s in range(bm.NUM_SLICES):
+        settings.start[s] = starts[s] if s < len(starts) else 0x7F000000
+        settings.scale[s] = scales[s] if s < len(scales) else f32(1.0)
+    settings.far = f32(2048.0)
+    return settings
+
+
+def truncation_beats(rng, base_id, x0, y0):
+    """Gaussians on distinct tiles whose keys depend on the 24-bit truncation, and a few that do not.
+
+    The last slice starts on an odd significand one octave below its depths, so the
+    bit that truncation drops is the start's own last bit rather than one below it.
+    """
+    settings = truncation_settings(x0, y0)
+    ranges = [(2.0, 3.5), (8.0, 15.5), (64.0, 120.0), (256.0, 500.0), (1792.0, 2047.0)]
+    depths = []
+    for s, (low, high) in enumerate(ranges):
+        depths += truncation_depths(rng, settings.start[s], settings.scale[s], low, high, 6)
+        depths += [rng.randrange(f32(low), f32(high)) for _ in range(2)]
+    changed = 0
+    beats = []
+    for index, depth in enumerate(depths):
+        slice_index, key = bm.quantize(depth, settings)
+        truncated, exact = key_pair(depth, settings.start[slice_index], settings.scale[slice_index])
+        assert key == min(255, truncated)
+        changed += key != min(255, exact)
+        x, y = x0 + index % 16, y0 + index // 16
+        beats.append(bm.Beat(base_id + index, depth, x, x, y, y))
+    print(f"truncation pass: {changed} of {len(beats)} keys change with the 24-bit truncation")
+    return beats
 
 
 def spills(rng):
@@ -228,7 +356,36 @@ def spills(rng):
     # spills for the clear during traffic
     beats = [bm.Beat(0x4000 + i, depth_in_slice(rng, settings, 9), 0, 15, 0, 7) for i in range(12)]
     case.add(beats, settings, write_settings=False)
+
+    # six spills a tile in every partition, for the round robin under backpressure
+    beats = [bm.Beat(0x5000 + i, depth_in_slice(rng, settings, 12), 0, 15, 0, 7) for i in range(14)]
+    case.add(beats, settings, write_settings=False)
+
+    # Spills of a few partitions at a time, so that the merge passes over every
+    # distance from 1 to 6 on its way to partitions 2, 3, 6 and 7. The first pass
+    # opens with a burst of twelve beats for each partition in turn, which only
+    # its own credits hold back.
+    next_id = 0x6000
+    for subset, bursts in (([2, 3], range(1, bm.NUM_PARTS)), ([0, 2, 7], []), ([0, 6, 7], []), ([3, 6, 7], [])):
+        spill_slice, first_slice, second_slice = rng.sample(range(bm.NUM_SLICES), 3)
+        beats = []
+        for part in bursts:
+            for index in range(12):
+                beats.append(group_beat(next_id, rng, settings, part, first_slice if index < 8 else second_slice))
+                next_id += 1
+        for index in range(14):
+            for part in subset:
+                beats.append(group_beat(next_id, rng, settings, part, spill_slice))
+                next_id += 1
+        case.add(beats, settings, write_settings=False)
     return case
+
+
+def group_beat(gid, rng, settings, part, slice_index):
+    """A Gaussian covering exactly one partition's group."""
+    x = settings.x0 + (part % 4) * 4
+    y = settings.y0 + (part // 4) * 4
+    return bm.Beat(gid, depth_in_slice(rng, settings, slice_index), x, x + 3, y, y + 3)
 
 
 def config_loads(rng):

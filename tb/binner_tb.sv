@@ -41,13 +41,13 @@ module binner_tb;
   logic [31:0] axi_wdata = '0;
   logic [3:0] axi_wstrb = '0;
   logic axi_bvalid;
-  logic axi_bready = 1'b1;
+  logic axi_bready = 1'b0;
   logic [1:0] axi_bresp;
   logic axi_arvalid = 1'b0;
   logic axi_arready;
   logic [12:0] axi_araddr = '0;
   logic axi_rvalid;
-  logic axi_rready = 1'b1;
+  logic axi_rready = 1'b0;
   logic [31:0] axi_rdata;
   logic [1:0] axi_rresp;
   logic [78:0] scan_out;
@@ -391,6 +391,76 @@ module binner_tb;
   longint last_ar_cycle;
   longint last_r_cycle;
 
+  localparam longint AXI_TIMEOUT = 4000;
+
+  // Stop the run when a read or write is not answered in time
+  longint read_wait_start = -1;
+  longint write_wait_start = -1;
+  logic [12:0] read_wait_address;
+  logic [12:0] write_wait_address;
+
+  always @(posedge clk_core) begin
+    if (read_wait_start >= 0 && cycle > read_wait_start + AXI_TIMEOUT) begin
+      $display("ERROR cycle %0d: read of %03h not answered in %0d cycles (arready %0d, rvalid %0d, rready %0d)",
+               cycle, read_wait_address, AXI_TIMEOUT, axi_arready, axi_rvalid, axi_rready);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (write_wait_start >= 0 && cycle > write_wait_start + AXI_TIMEOUT) begin
+      $display("ERROR cycle %0d: write of %03h not answered in %0d cycles (awready %0d, wready %0d, bvalid %0d)",
+               cycle, write_wait_address, AXI_TIMEOUT, axi_awready, axi_wready, axi_bvalid);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // R and B responders. Each holds its ready low until the valid arrives and then
+  // 0 to 3 AXI cycles more (plus response_hold on B), checking that the response
+  // stays steady. The channel tasks only watch for the transfer.
+  int response_hold = 0;
+  int responses = 0;
+  bit [1:0] response_seen = '0;
+  int response_wait [2];
+  logic [33:0] response_held [2];
+
+  always @(posedge clk_core) begin
+    logic [33:0] payload;
+    bit valid;
+    bit ready;
+    if (!rst_axi_n) begin
+      axi_rready <= 1'b0;
+      axi_bready <= 1'b0;
+      response_seen = '0;
+    end else if (clk_axi) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        payload = (channel == 1) ? {axi_rresp, axi_rdata} : {30'd0, axi_bresp, 2'd0};
+        valid = (channel == 1) ? axi_rvalid : axi_bvalid;
+        ready = (channel == 1) ? axi_rready : axi_bready;
+        if (response_seen[channel] && payload !== response_held[channel])
+          fail($sformatf("%s response %09h changed to %09h before its transfer", (channel == 1) ? "R" : "B",
+                         response_held[channel], payload));
+        if (valid && ready) begin
+          response_seen[channel] = 0;
+          ready = 1'b0;
+        end else if (valid) begin
+          if (!response_seen[channel]) begin
+            response_seen[channel] = 1;
+            response_held[channel] = payload;
+            response_wait[channel] = responses % 4 + ((channel == 0) ? response_hold : 0);
+            responses++;
+          end
+          if (response_wait[channel] == 0) ready = 1'b1;
+          else response_wait[channel]--;
+        end else if (response_seen[channel]) begin
+          fail($sformatf("%s valid fell before its transfer", (channel == 1) ? "R" : "B"));
+          response_seen[channel] = 0;
+        end
+        if (channel == 1) axi_rready <= ready;
+        else axi_bready <= ready;
+      end
+    end
+  end
+
   // Wait for a core edge of the given phase: 0 is an AXI edge, 1 the edge between.
   task automatic align_phase(int phase);
     @(posedge clk_core);
@@ -416,6 +486,8 @@ module binner_tb;
     axi_wvalid <= (order != 1);
     address_done = 0;
     data_done = 0;
+    write_wait_start = cycle;
+    write_wait_address = address;
     while (!(address_done && data_done)) begin
       @(posedge clk_core);
       if (!rst_axi_n) begin
@@ -438,19 +510,19 @@ module binner_tb;
       end
     end
     while (!aborted) begin
-      if (clk_axi && axi_bvalid && axi_bready && address_done && data_done && cycle > last_aw_cycle
-          && cycle > last_w_cycle) begin
+      @(posedge clk_core);
+      if (!rst_axi_n) aborted = 1;
+      else if (clk_axi && axi_bvalid && axi_bready) begin
         response = axi_bresp;
         last_b_cycle = cycle;
         break;
       end
-      @(posedge clk_core);
-      if (!rst_axi_n) aborted = 1;
     end
     if (aborted) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
     end
+    write_wait_start = -1;
     axi_write_busy = 0;
   endtask
 
@@ -465,6 +537,8 @@ module binner_tb;
     while (!rst_axi_n) align_phase(phase);
     axi_araddr <= address;
     axi_arvalid <= 1'b1;
+    read_wait_start = cycle;
+    read_wait_address = address;
     forever begin
       @(posedge clk_core);
       if (!rst_axi_n) begin
@@ -479,11 +553,8 @@ module binner_tb;
     end
     while (!aborted) begin
       @(posedge clk_core);
-      if (!rst_axi_n) begin
-        aborted = 1;
-        break;
-      end
-      if (clk_axi && axi_rvalid && axi_rready) begin
+      if (!rst_axi_n) aborted = 1;
+      else if (clk_axi && axi_rvalid && axi_rready) begin
         data = axi_rdata;
         response = axi_rresp;
         last_r_cycle = cycle;
@@ -491,6 +562,7 @@ module binner_tb;
       end
     end
     if (aborted) axi_arvalid <= 1'b0;
+    read_wait_start = -1;
     axi_read_busy = 0;
   endtask
 
@@ -568,6 +640,21 @@ module binner_tb;
 
   int render_ready_percent = 100;
   bit render_hold [8];
+
+  // Long stalls with short bursts of rc_ready, so the output buffers stay full
+  bit render_stalls = 0;
+  bit stall_ready [8];
+  int stall_left [8];
+
+  function automatic bit stalled_ready(int part);
+    if (stall_left[part] <= 0) begin
+      stall_ready[part] = !stall_ready[part];
+      stall_left[part] = stall_ready[part] ? 1 + random_below(6) : 12 + random_below(30);
+    end
+    stall_left[part]--;
+    return stall_ready[part];
+  endfunction
+
   int return_mode = 0;
   int return_delay_max = 0;
   bit check_passes = 1;
@@ -837,7 +924,7 @@ module binner_tb;
         rc_held_word[p] = {rc_end[p], rc_last[p], rc_data[p]};
         rc_valid_history[p] = {rc_valid_history[p][6:0], rc_valid[p]};
         rc_ready_history[p] = {rc_ready_history[p][6:0], rc_ready[p]};
-        rc_ready[p] <= !render_hold[p] && chance(render_ready_percent);
+        rc_ready[p] <= !render_hold[p] && (render_stalls ? stalled_ready(p) : chance(render_ready_percent));
       end
     end
   end
@@ -907,6 +994,21 @@ module binner_tb;
   longint spill_previous = -10;
   bit sp_waiting = 0;
   logic [43:0] sp_held;
+  bit sp_hold = 0;
+
+  // Words counted after a long hold of sp_ready, and their partitions
+  bit rotation_on = 0;
+  int rotation_pass = 0;
+  int rotation_checked = 0;
+  int rotation_words = 0;
+  int rotation_previous = 0;
+
+  // Next partition after a given one that spills in a pass
+  function automatic int next_spilling(int pass, int part);
+    for (int step = 1; step <= 8; step++)
+      if (spills_of(pass, (part + step) % 8) > 0) return (part + step) % 8;
+    return part;
+  endfunction
 
   always @(posedge clk_core) begin
     int p;
@@ -940,10 +1042,22 @@ module binner_tb;
           spill_previous = cycle;
         end
       end
+      if (sp_valid && sp_ready && rotation_on) begin
+        // the output register and skid hold words granted before the merge buffers filled
+        p = sp_data[42:40];
+        // End words of partitions that do not spill may come between two turns.
+        if (rotation_words >= 4 && rotation_words < 4 + rotation_checked
+            && ((p - rotation_previous + 7) % 8 + 1
+                > (next_spilling(rotation_pass, rotation_previous) - rotation_previous + 7) % 8 + 1))
+          fail($sformatf("pass %0d spill word %0d after the hold from partition %0d, after partition %0d",
+                         rotation_pass, rotation_words, p, rotation_previous));
+        rotation_previous = p;
+        rotation_words++;
+      end
       sp_waiting = sp_valid && !sp_ready;
       sp_held = {sp_last, sp_data};
     end
-    sp_ready <= chance(sp_ready_percent);
+    sp_ready <= !sp_hold && chance(sp_ready_percent);
   end
 
   // Spills of a partition transferred in cycles from one edge to another
@@ -1114,7 +1228,9 @@ module binner_tb;
   function automatic int intake_figure(int pass);
     int first;
     int last;
-    first = 16;
+    // Start once the skid, pipeline and queues have filled, since the first beats are
+    // taken faster than any partition can bin them.
+    first = 32;
     last = beat_count[pass] - 8;
     return int'(1000.0 * 16.0 * (last - first)
                 / real'(beat_taken_cycle[pass * 4096 + last] - beat_taken_cycle[pass * 4096 + first]));
@@ -1128,6 +1244,23 @@ module binner_tb;
     return int'(1000.0 * entries_sent[key] / real'(last_entry_cycle[key] - first_entry_cycle[key] + 1));
   endfunction
 
+  // Read STATUS while full-window beats keep every intake queue busy. A beat is
+  // taken about every 16 cycles once the queues fill, so between the 16th beat
+  // taken and the 8th from the end no partition can be idle.
+  int busy_status_reads = 0;
+
+  task automatic status_while_binning(int pass);
+    logic [31:0] status;
+    while (taken(pass) < 16) @(posedge clk_core);
+    while (taken(pass) < beat_count[pass] - 8) begin
+      read_register(13'h004, status);
+      if (taken(pass) >= beat_count[pass] - 8) break;
+      busy_status_reads++;
+      if (status[7:0] != 8'h00)
+        fail($sformatf("STATUS %08h shows partitions idle while they bin pass %0d", status, pass));
+    end
+  endtask
+
   task automatic run_workload();
     int intake_total;
     int drain_total;
@@ -1136,10 +1269,15 @@ module binner_tb;
     return_mode = 0;
     return_delay_max = 2;
 
-    // measured pass, every list live
+    // measured pass, every list live, STATUS read while it is binned
     $display("cycle %0d: pass 0, full-window Gaussians", cycle);
+    fork
+      status_while_binning(0);
+    join_none
     start_pass(0);
     wait_passes(1);
+    $display("%0d STATUS reads while pass 0 was binned", busy_status_reads);
+    if (busy_status_reads < 4) fail($sformatf("only %0d STATUS reads while pass 0 was binned", busy_status_reads));
     intake_total = intake_figure(0);
     drain_total = 0;
     for (int p = 0; p < 8; p++) begin
@@ -1287,6 +1425,17 @@ module binner_tb;
     wait_passes(4);
     wait_idle();
     check_counters(0, 4);
+
+    // lists of 2 to 8 entries opening each slice while the output buffers are full
+    return_mode = 0;
+    render_stalls = 1;
+    $display("cycle %0d: passes 4 and 5, render ports stalled in long stretches", cycle);
+    start_pass(4);
+    start_pass(5);
+    wait_passes(6);
+    render_stalls = 0;
+    wait_idle();
+    check_counters(0, 6);
   endtask
 
   task automatic run_dropped_last();
@@ -1328,6 +1477,9 @@ module binner_tb;
     longint clear_response;
     int low;
     int high;
+    logic [31:0] overflow_before [8];
+    int spilling;
+    longint overflow;
     begin_run("spills");
     return_mode = 0;
     return_delay_max = 3;
@@ -1386,6 +1538,35 @@ module binner_tb;
     expect_register(13'h000, 32'h4, 32'h0, "CTRL.CLEAR reads 0");
     expect_register(13'h120, 32'hFFFFFFFF, 32'h0, "DROP_WINDOW after CLEAR");
     expect_register(13'h124, 32'hFFFFFFFF, 32'h0, "DROP_DEPTH after CLEAR");
+
+    // Hold sp_ready until the spilling partitions have filled their merge buffers
+    // and the skid has stopped. The merge then has a word of each of them at every
+    // grant, so round robin must take them in turn for at least six rounds.
+    for (int p = 0; p < 8; p++) read_register(13'h100 + 13'(4 * p), overflow_before[p]);
+    for (int n = 4; n < pass_count; n++) begin
+      spilling = 0;
+      for (int p = 0; p < 8; p++) spilling += (spills_of(n, p) > 0);
+      $display("cycle %0d: pass %0d, spills of %0d partitions behind a held sp_ready", cycle, n, spilling);
+      sp_hold = 1;
+      send_pass(n);
+      wait_beats(n, 1);
+      while (cycle < gs_last_take + 200) @(posedge clk_core);
+      rotation_pass = n;
+      rotation_checked = 6 * spilling;
+      rotation_words = 0;
+      rotation_on = 1;
+      sp_hold = 0;
+      wait_passes(n + 1);
+      rotation_on = 0;
+      $display("%0d spill words after the hold, %0d checked for turn order", rotation_words, rotation_checked);
+      if (rotation_words < 4 + rotation_checked) fail($sformatf("only %0d spill words after the hold", rotation_words));
+    end
+    for (int p = 0; p < 8; p++) begin
+      overflow = 0;
+      for (int n = 4; n < pass_count; n++) overflow += expect_overflow[part_key(n, p)];
+      expect_register(13'h100 + 13'(4 * p), 32'hFFFFFFFF, overflow_before[p] + 32'(overflow),
+                      $sformatf("OVERFLOW[%0d] after the held passes", p));
+    end
     wait_idle();
   endtask
 
@@ -1603,7 +1784,39 @@ module binner_tb;
     wait_idle();
   endtask
 
-  task automatic read_across_axi_reset(int delay, logic [12:0] address);
+  // Table word of a partition's tile once the drain of a pass has settled
+  function automatic logic [31:0] settled_table_word(int pass, int part, int tile, int w);
+    logic [255:0] word;
+    if (!table_word.exists(history_key(pass, part, tile))) return 32'h3C003C00;
+    word = table_word[history_key(pass, part, tile)];
+    return word[32 * w +: 32];
+  endfunction
+
+  // First access after an AXI reset: 0 reads CTRL, 1 a counter, 2 a table word,
+  // with the counters and tables of the passes before settled_pass.
+  task automatic first_read_after_axi_reset(int kind, int settled_pass, int index);
+    longint drop_window;
+    int part;
+    int tile;
+    int w;
+    case (kind)
+      1: begin
+        drop_window = 0;
+        for (int n = 0; n < settled_pass; n++) drop_window += expect_drop_window[n];
+        expect_register(13'h120, 32'hFFFFFFFF, 32'(drop_window), "DROP_WINDOW first after an AXI reset");
+      end
+      2: begin
+        part = index % 8;
+        tile = (index * 5) % 16;
+        w = index % 8;
+        expect_register(13'h1000 + 13'(part * 'h200 + tile * 'h20 + 4 * w), 32'hFFFFFFFF,
+                        settled_table_word(settled_pass - 1, part, tile, w), "TABLE first after an AXI reset");
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic read_across_axi_reset(int delay, logic [12:0] address, int first_kind = 0, int settled_pass = 0);
     logic [31:0] data;
     logic [1:0] response;
     bit aborted;
@@ -1620,7 +1833,8 @@ module binner_tb;
     while (!done) @(posedge clk_core);
     if (!aborted && response != 2'b00) fail($sformatf("read of %03h before an AXI reset answered %0d", address, response));
 
-    // an access in the first AXI cycle after the reset ends
+    // an access in the first AXI cycle after the reset ends, rready low until R
+    first_read_after_axi_reset(first_kind, settled_pass, delay);
     expect_register(13'h000, 32'h7, 32'h2, "CTRL after an AXI reset");
   endtask
 
@@ -1647,8 +1861,8 @@ module binner_tb;
     // an AXI reset in each cycle of a counter read and a table read
     for (int delay = 0; delay < 12; delay++) begin
       $display("cycle %0d: AXI reset %0d cycles into a read", cycle, delay);
-      read_across_axi_reset(delay, 13'h120);
-      read_across_axi_reset(delay, 13'h1000 + 13'(delay * 'h24));
+      read_across_axi_reset(delay, 13'h120, delay % 3, 3);
+      read_across_axi_reset(delay, 13'h1000 + 13'(delay * 'h24), (delay + 1) % 3, 3);
       check_counters(0, 3);
     end
 
@@ -1785,6 +1999,90 @@ module binner_tb;
     if (!found) fail($sformatf("TABLE partition %0d tile %0d word %0d read %08h during returns", part, tile, w, data));
   endtask
 
+  // Two writes with the second AW offered as soon as the first is taken, both W
+  // held back by data_delay AXI cycles and each B left waiting bready_delay AXI cycles.
+  // The slave takes one write at a time, so each must land once with its own data.
+  task automatic overlapped_writes(logic [12:0] first_address, logic [31:0] first_data, logic [1:0] first_response,
+                                   logic [12:0] second_address, logic [31:0] second_data,
+                                   logic [1:0] second_response, int data_delay, int bready_delay);
+    logic [12:0] addresses [2];
+    logic [31:0] datas [2];
+    logic [1:0] expected [2];
+    int addresses_taken;
+    int datas_taken;
+    int responses_seen;
+    int data_wait;
+    longint start;
+    addresses = '{first_address, second_address};
+    datas = '{first_data, second_data};
+    expected = '{first_response, second_response};
+    while (axi_write_busy) @(posedge clk_core);
+    axi_write_busy = 1;
+    align_phase(0);
+    axi_awaddr <= addresses[0];
+    axi_awvalid <= 1'b1;
+    addresses_taken = 0;
+    datas_taken = 0;
+    responses_seen = 0;
+    data_wait = data_delay;
+    response_hold = bready_delay;
+    start = cycle;
+    while (responses_seen < 2) begin
+      @(posedge clk_core);
+      if (!clk_axi) continue;
+
+      // address channel
+      if (axi_awvalid && axi_awready) begin
+        addresses_taken++;
+        if (addresses_taken < 2) axi_awaddr <= addresses[1];
+        else axi_awvalid <= 1'b0;
+      end
+
+      // data channel, each beat after its delay
+      if (axi_wvalid && axi_wready) begin
+        datas_taken++;
+        axi_wvalid <= 1'b0;
+        data_wait = data_delay;
+      end else if (!axi_wvalid && datas_taken < 2) begin
+        if (data_wait > 0) begin
+          data_wait--;
+        end else begin
+          axi_wdata <= datas[datas_taken];
+          axi_wstrb <= 4'hF;
+          axi_wvalid <= 1'b1;
+        end
+      end
+
+      // response channel
+      if (axi_bvalid && axi_bready) begin
+        if (axi_bresp != expected[responses_seen])
+          fail($sformatf("overlapped write %0d to %03h answered %0d, expected %0d", responses_seen,
+                         addresses[responses_seen], axi_bresp, expected[responses_seen]));
+        if (responses_seen >= datas_taken || responses_seen >= addresses_taken)
+          fail($sformatf("response %0d before its write was taken", responses_seen));
+        responses_seen++;
+      end
+
+      if (cycle > start + 2000) begin
+        fail($sformatf("overlapped writes to %03h and %03h: %0d addresses, %0d data and %0d responses taken",
+                       first_address, second_address, addresses_taken, datas_taken, responses_seen));
+        break;
+      end
+    end
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    response_hold = 0;
+
+    // no third response
+    repeat (8) @(posedge clk_core);
+    if (axi_bvalid) fail("a B response with no write outstanding");
+    axi_write_busy = 0;
+    if (first_response == 2'b00)
+      expect_register(first_address, 32'hFFFFFFFF, first_data, "first of two overlapped writes");
+    if (second_response == 2'b00)
+      expect_register(second_address, 32'hFFFFFFFF, second_data, "second of two overlapped writes");
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [1:0] response;
@@ -1840,6 +2138,14 @@ module binner_tb;
     expect_register(13'h04C, 32'hFFFFFFFF, 32'hAABBCCDD, "START[3] with strobes 1010");
     axi_write_full(13'h010, 32'h00000000, 4'b1000, 1, 2, response, aborted);
     expect_register(13'h010, 32'hFFFFFFFF, 32'h006E6B28, "FAR with strobe 1000");
+
+    // a second write offered while the first waits for its data and its response
+    $display("cycle %0d: overlapped writes", cycle);
+    overlapped_writes(13'h054, 32'h4120_0001, 2'b00, 13'h094, 32'h4220_0002, 2'b00, 12, 6);
+    overlapped_writes(13'h058, 32'h4130_0003, 2'b00, 13'h05C, 32'h4140_0004, 2'b00, 3, 14);
+    overlapped_writes(13'h098, 32'h4250_0005, 2'b00, 13'h004, 32'h0000_0000, 2'b10, 20, 0);
+    overlapped_writes(13'h014, 32'h0000_0000, 2'b10, 13'h09C, 32'h4260_0006, 2'b00, 0, 3);
+    expect_register(13'h014, 32'hFFFF, 32'h0810, "ID after an overlapped write");
 
     // SLVERR for read-only and unmapped addresses
     $display("cycle %0d: error responses", cycle);
