@@ -115,9 +115,10 @@ A whole sign-off run of the routed partition at 1,149 ps, on the RTL and layout 
 fbddf59, gave ``SIGNOFF PASS bin_engine`` (setup +4.1 ps, hold +7.7 ps, 38.9 mW, clock skew
 17.6 ps in the earlier routed run of the same scripts). That run took the testbench from a
 working copy that was being extended at the time, which printed ``intake_per_kcycle 1039``.
-A figure above 1000 is a measurement fault of that version of the bench, so the run is not
-taken as the partition's sign-off, and its ``runs/signoff.csv`` was not kept. The committed
-bench gives 997.
+A figure above 1000 is a measurement fault: the bench's intake window started while the skid,
+pipeline and queues were still filling. The window now starts after them and the workload
+reads 1000. Because the bench changed, the run is not taken as the partition's sign-off, and
+its ``runs/signoff.csv`` was not kept.
 
 The first whole sign-off runs of the top found faults in the top's layout, two of which are
 fixed in later commits and not yet run again:
