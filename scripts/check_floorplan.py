@@ -9,6 +9,9 @@ import sys
 
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL = re.compile(r"^(FILLER|DECAP)")
+WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 SLVT_CELL = re.compile(r"_ASAP7_75t_SL$")
 PARTITION = "bin_engine"
 BANK = "fakeram7_256x32"
@@ -93,6 +96,7 @@ class Lef:
     def __init__(self):
         self.macros = {}
         self.layers = {}
+        self.vias = {}
 
     def read(self, path):
         try:
@@ -105,6 +109,8 @@ class Lef:
             kind = re.search(r"\bTYPE\s+(\S+)\s*;", match.group(2))
             if kind:
                 self.layers[match.group(1)] = kind.group(1)
+        for match in re.finditer(r"^\s*VIA\s+(\S+)[^\n]*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            self.vias[match.group(1)] = set(re.findall(r"\bLAYER\s+(\S+)\s*;", match.group(2)))
         words = tokens_of(text)
         i = 0
         while i < len(words):
@@ -190,6 +196,10 @@ class Def:
         self.blockages = []
         self.nets = {}
         self.special_layers = set()
+        self.vias = {}
+        self.wire_layers = {}
+        self.wire_vias = {}
+        self.routed_nets = 0
         words = tokens_of(text)
         i = 0
         while i < len(words):
@@ -212,6 +222,8 @@ class Def:
                 i = self.read_blockages(words, i + 3)
             elif word == "SPECIALNETS":
                 i = self.read_special(words, i + 3)
+            elif word == "VIAS":
+                i = self.read_vias(words, i + 3)
             elif word == "NETS":
                 i = self.read_nets(words, i + 3)
             i += 1
@@ -293,6 +305,18 @@ class Def:
                         self.special_layers.add(statement[k + 1])
         return end + 1
 
+    def read_vias(self, words, i):
+        found, end = statements(words, i, "VIAS")
+        for statement in found:
+            layers = set()
+            for k, word in enumerate(statement):
+                if word == "RECT" or word == "POLYGON":
+                    layers.add(statement[k + 1])
+                elif word == "LAYERS":
+                    layers.update(statement[k + 1:k + 4])
+            self.vias[statement[0]] = layers
+        return end + 1
+
     def read_nets(self, words, i):
         found, end = statements(words, i, "NETS")
         for statement in found:
@@ -303,7 +327,50 @@ class Def:
                 pins.append((statement[k + 1], statement[k + 2]))
                 k += 4
             self.nets[name] = pins
+            self.read_wiring(statement[k:])
         return end + 1
+
+    def read_wiring(self, words):
+        # Collect the layers of a net's routed wires and the vias on them, by the net's use
+        use = "SIGNAL"
+        layers = set()
+        vias = set()
+        wiring = False
+        k = 0
+        while k < len(words):
+            word = words[k]
+            if word == "+":
+                key = words[k + 1]
+                wiring = key in WIRING
+                if key == "USE":
+                    use = words[k + 2]
+                if wiring:
+                    layers.add(words[k + 2])
+                    k += 3
+                else:
+                    k += 2
+                continue
+            if not wiring:
+                k += 1
+                continue
+            if word == "NEW":
+                layers.add(words[k + 1])
+                k += 2
+            elif word == "(":
+                k = words.index(")", k) + 1
+            elif word in ("RECT", "VIRTUAL"):
+                k = words.index(")", k + 2) + 1
+            elif word in ("MASK", "STYLE", "TAPERRULE", "SHAPE"):
+                k += 2
+            elif word in ORIENTATIONS or word == "TAPER":
+                k += 1
+            else:
+                vias.add(word)
+                k += 1
+        if layers or vias:
+            self.routed_nets += 1
+            self.wire_layers.setdefault(use, set()).update(layers)
+            self.wire_vias.setdefault(use, set()).update(vias)
 
 
 def polygon_area(points):
@@ -426,6 +493,24 @@ def check_layers(report, design, lef, level, top_layer, flow_files, partition_le
         layers = {layer for layer in layers if lef.layers.get(layer) == "ROUTING"}
         above = sorted(layer for layer in layers if layer not in ROUTING_LAYERS[:6])
         report.measure("partition abstract layers", ",".join(sorted(layers)), "M1 to M6", bool(layers) and not above)
+
+
+def check_wires(report, design, lef, level, top_layer):
+    allowed = ROUTING_LAYERS[:ROUTING_LAYERS.index(top_layer) + 1]
+    if not design.routed_nets:
+        report.fail(f"{level} routed wire layers", "the DEF has no routed signal or clock wires")
+        return
+    for use in sorted(design.wire_layers.keys() | design.wire_vias.keys()):
+        layers = set(design.wire_layers.get(use, ()))
+        for via in design.wire_vias.get(use, ()):
+            shapes = design.vias.get(via, lef.vias.get(via))
+            if shapes is None:
+                raise CheckError(f"via {via} of a {use.lower()} net is defined in neither the DEF nor the LEF")
+            layers.update(layer for layer in shapes if lef.layers.get(layer) == "ROUTING")
+        above = sorted(layer for layer in layers if layer not in allowed)
+        order = sorted(layers, key=lambda layer: ROUTING_LAYERS.index(layer) if layer in ROUTING_LAYERS else 99)
+        report.measure(f"{level} {use.lower()} wire layers", ",".join(order) or "none", f"M1 to {top_layer}",
+                       bool(layers) and not above)
 
 
 def build_connectivity(design):
@@ -665,7 +750,10 @@ def check_top(args, report, lef):
             near += 1
         if overlaps(box, notch):
             in_notch += 1
-    report.measure("binner cells inside partition keep-out", str(near), f"0 within {keepout} um", near == 0)
+    if args.final:
+        report.measure("binner cells inside partition keep-out", str(near), "reported only", True)
+    else:
+        report.measure("binner cells inside partition keep-out", str(near), f"0 within {keepout} um", near == 0)
     report.measure("binner cells in the notch", str(in_notch), "0", in_notch == 0)
     rows_in_notch = 0
     for row in design.rows:
@@ -682,11 +770,13 @@ def check_top(args, report, lef):
 
     # Utilization
     macro_area = sum(box_area(b) for b in boxes.values())
+    cells = [(name, c) for name, c in cells if not FILL.match(c["master"])]
     cell_area = sum(box_area(placed_box(c, lef)) for _, c in cells)
     free = l_area - macro_area
     utilization = 100.0 * (macro_area + cell_area) / l_area
     limit = 100.0 * (macro_area + FREE_AREA_DENSITY_MAX / 100.0 * free) / l_area
-    report.measure("binner utilization of the L", f"{utilization:.1f}%", f"<= {limit:.1f}%", utilization <= limit)
+    report.measure("binner utilization of the L", f"{utilization:.1f}%", "reported only" if args.final else f"<= {limit:.1f}%",
+                   args.final or utilization <= limit)
     regions = {
         "top region": (arm_w, 0, plan_w, FOOT),
         "spine": (spine_x, BOTTOM_CHANNEL, right_x, plan_h),
@@ -701,8 +791,9 @@ def check_top(args, report, lef):
             if area_box[0] <= cx < area_box[2] and area_box[1] <= cy < area_box[3]:
                 used += box_area(box)
         density = 100.0 * used / area
-        report.measure(f"binner density of the {region}", f"{density:.1f}%", f"<= {FREE_AREA_DENSITY_MAX:.0f}%",
-                       density <= FREE_AREA_DENSITY_MAX)
+        report.measure(f"binner density of the {region}", f"{density:.1f}%",
+                       "reported only" if args.final else f"<= {FREE_AREA_DENSITY_MAX:.0f}%",
+                       args.final or density <= FREE_AREA_DENSITY_MAX)
 
     # Pin edges
     def render_rule(index):
@@ -755,9 +846,15 @@ def check_top(args, report, lef):
     # Layers, cells and chains
     check_layers(report, design, lef, level, "M7", sorted(glob.glob(f"{args.flow}/*.tcl")),
                  partition_lef=lef.macros[PARTITION])
+    if args.final:
+        check_wires(report, design, lef, level, "M7")
     check_slvt(report, design, lef, level)
     check_chains(report, design, lef, level, 8 * CHAINS_PER_PARTITION + TOP_CHAINS,
                  partitions=[partitions[i] for i in range(8)])
+    if args.final:
+        print("note  the render path and route guides are placement checks; flat timing covers the routed paths",
+              flush=True)
+        return
     check_render_path(report, args.render_report)
     if args.guide:
         check_guides(report, args.guide, notch, design.units)
@@ -828,13 +925,17 @@ def check_partition(args, report, lef):
             core = (min(core[0], component["x"]), min(core[1], component["y"]),
                     max(core[2], placed_box(component, lef)[2]), max(core[3], placed_box(component, lef)[3]))
     cells = std_cells(design, lef)
-    area = sum(box_area(placed_box(c, lef)) for _, c in cells)
+    area = sum(box_area(placed_box(c, lef)) for _, c in cells if not FILL.match(c["master"]))
     area += sum(box_area(placed_box(c, lef)) for c in macros.values())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
-    report.measure("bin_engine utilization", f"{utilization:.1f}%",
-                   f"{PARTITION_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}",
-                   abs(utilization - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE)
+    if args.final:
+        # The target holds at placement; the tree, repair and hold buffers add to it later
+        report.measure("bin_engine utilization", f"{utilization:.1f}%", "reported only", True)
+    else:
+        report.measure("bin_engine utilization", f"{utilization:.1f}%",
+                       f"{PARTITION_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}",
+                       abs(utilization - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE)
 
     # Macros
     banks = sorted((c for c in macros.values() if c["master"] == BANK), key=lambda c: c["x"])
@@ -863,13 +964,16 @@ def check_partition(args, report, lef):
         report.measure("bin_engine table pin edge clearance", f"pins {side}, {len(blocked)} macros in front",
                        f"{TABLE_CLEARANCE:.0f} um of core free of macros", inside and not blocked)
     flow_files = sorted(glob.glob(f"{args.flow}/*.tcl") + glob.glob(f"{args.flow}/*.mk"))
-    keepout = args.keepout if args.keepout is not None else flow_keepout(flow_files)
-    near = 0
-    for _, component in cells:
-        box = placed_box(component, lef)
-        if any(overlaps(box, placed_box(m, lef), keepout - 1e-3) for m in macros.values()):
-            near += 1
-    report.measure("bin_engine cells inside macro keep-out", str(near), f"0 within {keepout} um", near == 0)
+    if args.final:
+        print("note  the macro keep-out is a placement setting and is not held on the final layout", flush=True)
+    else:
+        keepout = args.keepout if args.keepout is not None else flow_keepout(flow_files)
+        near = 0
+        for _, component in cells:
+            box = placed_box(component, lef)
+            if any(overlaps(box, placed_box(m, lef), keepout - 1e-3) for m in macros.values()):
+                near += 1
+        report.measure("bin_engine cells inside macro keep-out", str(near), f"0 within {keepout} um", near == 0)
     turned = [n for n, c in macros.items() if c["orient"] not in ("N", "FN", "S", "FS")]
     report.measure("bin_engine macros turned", str(len(turned)), "0", not turned)
 
@@ -905,6 +1009,8 @@ def check_partition(args, report, lef):
                        total > 0 and good == total)
 
     check_layers(report, design, lef, level, "M6", flow_files)
+    if args.final:
+        check_wires(report, design, lef, level, "M6")
     check_slvt(report, design, lef, level)
     check_chains(report, design, lef, level, CHAINS_PER_PARTITION)
 
@@ -918,6 +1024,8 @@ def main():
     parser.add_argument("--keepout", type=float, help="cell keep-out around macros in um; default the flow's row halo")
     parser.add_argument("--render-report", help="placement timing report of partition 7's render path")
     parser.add_argument("--guide", help="global route guides of the top, when it has been routed")
+    parser.add_argument("--final", action="store_true",
+                        help="hold a routed DEF: report utilization only and check the routed wires' layers")
     args = parser.parse_args()
 
     report = Report()
@@ -929,7 +1037,7 @@ def main():
         if args.level == "binner":
             if PARTITION not in lef.macros:
                 raise CheckError("no bin_engine abstract among the LEF files")
-            if not args.render_report:
+            if not args.render_report and not args.final:
                 raise CheckError("the top needs --render-report")
             check_top(args, report, lef)
         else:

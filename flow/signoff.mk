@@ -1,0 +1,69 @@
+# Sign-off of both levels and the project's own checks
+
+SIGNOFF_PART_DIR ?= build/signoff/bin_engine.full
+SIGNOFF_TOP_DIR ?= build/signoff/binner.full
+SIGNOFF_JOBS ?= 6
+OWN := build/own
+
+# Flat timing: two sessions side by side, four threads each
+FLAT_THREADS ?= 4
+FLAT_JOBS ?= 2
+FLAT_PNR = $(subst -threads $(THREADS),-threads $(FLAT_THREADS),$(PNR))
+FLAT_PERIOD ?= $(shell sed -n 's/.*PERIOD *= *"\([0-9.]*\)".*/\1/p' signoff/binner.toml | head -1)
+
+# Views that the final layouts were made with
+LEVEL_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LEVEL_CELL_LEFS := $(LEVEL_LEF_DIR)/asap7_tech_1x_201209.lef $(LEVEL_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(LEVEL_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEVEL_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+LEVEL_PART_LEF ?= build/bin_engine/abstract_routed/bin_engine.lef
+
+SIGNOFF_STEPS := bin_engine-backend signoff-bin_engine binner-backend signoff-binner dft flat-timing level-checks ir-sum
+
+.PHONY: signoff signoff-bin_engine signoff-binner flat-timing level-checks ir-sum
+
+# Run every step, even after a failure, then list the results. A level whose report.json
+# is older than this run did not finish, and the checks after it read stale files.
+signoff:
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/signoff.results
+	@touch $(OWN)/signoff.start
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
+	  echo "$$step $$result" >> $(OWN)/signoff.results; \
+	  echo "signoff: step $$step $$result"; \
+	done; \
+	for level in $(SIGNOFF_PART_DIR) $(SIGNOFF_TOP_DIR); do \
+	  if [ $$level/report.json -nt $(OWN)/signoff.start ]; then result=pass; else result=FAIL; fi; \
+	  echo "fresh:$$level $$result" >> $(OWN)/signoff.results; \
+	done; \
+	echo; echo "signoff: summary"; \
+	while read step result; do printf '  %-44s %s\n' $$step $$result; done < $(OWN)/signoff.results; \
+	if grep -q FAIL $(OWN)/signoff.results; then echo "SIGNOFF STEPS FAIL"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASS"
+
+signoff-bin_engine: bin_engine-backend
+	signoff run signoff/bin_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_PART_DIR)
+
+signoff-binner: binner-backend
+	signoff run signoff/binner.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_DIR)
+
+# Time both levels flat at every corner and mode
+flat-timing:
+	@python3 scripts/flat_timing.py --tool "$(FLAT_PNR)" --top $(SIGNOFF_TOP_DIR) --part $(SIGNOFF_PART_DIR) \
+	  --out $(OWN)/flat --period "$(FLAT_PERIOD)" --jobs $(FLAT_JOBS)
+
+# Hold each final layout to the floorplan, layer and SLVT targets
+level-checks:
+	@status=0; \
+	python3 scripts/check_floorplan.py bin_engine --final --def $(SIGNOFF_PART_DIR)/layout/final.def \
+	  $(foreach lef,$(LEVEL_CELL_LEFS) $(LEVEL_LEF_DIR)/fakeram7_256x32.lef $(LEVEL_LEF_DIR)/fakeram7_64x256.lef,--lef $(lef)) \
+	  --flow flow/bin_engine || status=1; \
+	python3 scripts/check_floorplan.py binner --final --def $(SIGNOFF_TOP_DIR)/layout/final.def \
+	  $(foreach lef,$(LEVEL_CELL_LEFS) $(LEVEL_PART_LEF),--lef $(lef)) --flow flow/binner || status=1; \
+	if [ $$status -eq 0 ]; then echo "LEVEL CHECKS PASS"; else echo "LEVEL CHECKS FAIL"; fi; \
+	exit $$status
+
+# Add the partition's static IR drop to the top's, rail by rail
+ir-sum:
+	@python3 scripts/ir_sum.py --top $(SIGNOFF_TOP_DIR)/report.json --part $(SIGNOFF_PART_DIR)/report.json
