@@ -27,6 +27,12 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 
+# Prefix the DEF's via cells with the design's name. Each level's DEF generates its own vias,
+# and two levels can give different vias one name, so a block merged below would take the top's.
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA"):
+        cell.name = f"{top.name}_{cell.name}"
+
 # Read the cell and block layouts into the same cells. A cell that is already drawn is kept,
 # because a hardened block's GDS carries its own copy of the standard cells.
 merge = pya.LoadLayoutOptions()
