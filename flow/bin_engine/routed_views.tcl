@@ -21,6 +21,11 @@ set ::clock_tree_built 1
 read_sdc $views/bin_engine.$corner.sdc
 set_propagated_clock [all_clocks]
 puts [format "views, corner %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+# Record the registers' mean clock arrival behind the clock pin, which the top's trunk balances
+set latency [open $views/bin_engine_$corner.latency w]
+puts $latency [format "%.1f" [mean_clock_arrival clk_core]]
+close $latency
+
 write_timing_model -library_name bin_engine_$corner -cell_name bin_engine $views/bin_engine_$corner.lib
 
 # Write the LEF once, from the slow session

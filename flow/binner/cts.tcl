@@ -43,8 +43,18 @@ repair_design -slew_margin 20 -cap_margin 20
 read_sdc $::env(SDC)
 detailed_placement
 
-# Build both trees in low-Vt buffers. The partitions' clock pins are sinks whose own tree
-# latency comes from their timing views, so their registers are balanced with the top's.
+# Take the partitions' clock pins off clk_core. They get a trunk of their own up the spine
+# below, and the tree builder balances the top's registers alone.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bin_engine"} continue
+  set pin [$inst findITerm clk_core]
+  $pin disconnect
+  lappend partition_clocks $pin
+}
+puts "clock tree: [llength $partition_clocks] partition clock pins held back for the trunk"
+
+# Build both trees in low-Vt buffers
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 40 -max_slew 50 -apply_ndr none
@@ -55,32 +65,146 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Build the trunk up the spine, a binary tree on the spine's centre line: from a root at
+# the clock port to the middle of the arm, to the middle of each half, then one tap a row
+# at the height of the partitions' clock pins, which drives the pins on both sides. Every
+# partition pin is then the same wire length and buffer count from the port. A segment
+# longer than 60 um gets a repeater.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set core_net [$block findNet clk_core]
+lassign [[$block findBTerm clk_core] getFirstPinLocation] found core_x core_y
+set rows [dict create]
+set pin_xs {}
+foreach pin $partition_clocks {
+  lassign [$pin getAvgXY] found x y
+  dict lappend rows $y $pin
+  lappend pin_xs $x
+}
+set spine_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+set trunk_count 0
+
+proc trunk_buffer {input x y} {
+  global block trunk_master trunk_count
+  set buffer [odb::dbInst_create $block $trunk_master clkbuf_trunk_$trunk_count]
+  set net [odb::dbNet_create $block clknet_trunk_$trunk_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  incr trunk_count
+  return $net
+}
+
+proc trunk_run {input from_y to_y} {
+  global micron spine_x
+  set steps [expr {max(1, int(ceil(abs($to_y - $from_y) / (60.0 * $micron))))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set net [trunk_buffer $net $spine_x [expr {round($from_y + ($to_y - $from_y) * $step / double($steps))}]]
+  }
+  return $net
+}
+
+proc trunk_split {input from_y ys} {
+  global rows
+  if {[llength $ys] == 1} {
+    set net [trunk_run $input $from_y [lindex $ys 0]]
+    foreach pin [dict get $rows [lindex $ys 0]] { $pin connect $net }
+    return
+  }
+  set half [expr {[llength $ys] / 2}]
+  set middle [expr {round(([lindex $ys $half-1] + [lindex $ys $half]) / 2.0)}]
+  set net [trunk_run $input $from_y $middle]
+  trunk_split $net $middle [lrange $ys 0 $half-1]
+  trunk_split $net $middle [lrange $ys $half end]
+}
+
+set trunk_y [expr {$core_y + 2 * $micron}]
+set trunk_root [trunk_buffer $core_net $spine_x $trunk_y]
+trunk_split $trunk_root $trunk_y [lsort -integer [dict keys $rows]]
+detailed_placement
+puts "clock tree: trunk of $trunk_count buffers to [llength $partition_clocks] partition clock pins"
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Put a delay buffer between a net and the listed loads, at the given place
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+proc delay_stage {input loads name x y} {
+  global block delay_master
+  set buffer [odb::dbInst_create $block $delay_master clkbuf_${name}]
+  set net [odb::dbNet_create $block clknet_${name}]
+  $net setSigType CLOCK
+  foreach pin $loads { $pin connect $net }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# List the input pins on a net, leaving out its driver
+proc net_loads {net} {
+  lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }
+}
+
+# Mean slow-corner clock of the partitions' registers: the pins' arrival plus the insertion
+# behind them, which the partition's run writes beside its timing view
+set latency_file [open $::env(PART_LATENCY_SS)]
+set partition_insertion [string trim [read $latency_file]]
+close $latency_file
+proc partition_arrival {} {
+  global partition_clocks partition_insertion
+  set sum 0.0
+  foreach pin $partition_clocks {
+    set name "[[$pin getInst] getName]/clk_core"
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $partition_clocks] + $partition_insertion}]
+}
+
+# Balance the partitions' registers with the top's own at the slow corner. The side that is
+# ahead gets delay buffers at its root: the trunk's, or the top tree's just behind the port.
+set top_root_net $core_net
+set trunk_input_net $core_net
+set stage_count 0
+while {$stage_count < 24} {
+  set gap [expr {[partition_arrival] - [mean_clock_arrival clk_core SS]}]
+  puts [format "clock tree: partition registers %.1f ps after the top's" $gap]
+  if {abs($gap) <= 10} break
+  if {$gap > 0} {
+    set loads [lsearch -all -inline -not -exact [net_loads $top_root_net] [[$block findInst clkbuf_trunk_0] findITerm A]]
+    set top_root_net [delay_stage $top_root_net $loads core_delay_$stage_count $core_x [expr {$trunk_y + 2 * $micron}]]
+  } else {
+    set trunk_input_net [delay_stage $trunk_input_net [list [[$block findInst clkbuf_trunk_0] findITerm A]] \
+      trunk_delay_$stage_count [expr {$spine_x - 2 * $micron}] $trunk_y]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  incr stage_count
+}
+puts [format "clock tree: %d delay buffers between the partitions and the top" $stage_count]
+
 # Delay the AXI tree to the core tree's mean arrival with a chain of buffers at its root.
 # The clocks are synchronous, but clk_axi enters on its own port and its tree is balanced
 # alone, about 85 ps ahead of the core registers, and hold repair then fills every path
 # from clk_axi to clk_core with buffers that setup cannot afford.
-set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set axi_net [$block findNet clk_axi]
-lassign [[$block findBTerm clk_axi] getFirstPinLocation] found port_x port_y
-set gap [expr {[mean_clock_arrival clk_core SS] - [mean_clock_arrival clk_axi SS]}]
-puts [format "clock tree: clk_axi registers %.1f ps ahead of clk_core" $gap]
+lassign [[$block findBTerm clk_axi] getFirstPinLocation] found axi_x axi_y
 set stage_count 0
-while {$gap > 10 && $stage_count < 16} {
-  set buffer [odb::dbInst_create $block $delay_master clkbuf_axi_delay_$stage_count]
-  set net [odb::dbNet_create $block clknet_axi_delay_$stage_count]
-  $net setSigType CLOCK
-  foreach pin [$axi_net getITerms] { $pin connect $net }
-  [$buffer findITerm A] connect $axi_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $port_x [expr {$port_y + 2 * [$block getDbUnitsPerMicron]}]
-  $buffer setPlacementStatus PLACED
+while {$stage_count < 16} {
+  set gap [expr {[mean_clock_arrival clk_core SS] - [mean_clock_arrival clk_axi SS]}]
+  puts [format "clock tree: clk_axi registers %.1f ps ahead of clk_core" $gap]
+  if {$gap <= 10} break
+  set axi_net [delay_stage $axi_net [net_loads $axi_net] axi_delay_$stage_count $axi_x [expr {$axi_y + 2 * $micron}]]
   detailed_placement
   estimate_parasitics -placement
-  set gap [expr {[mean_clock_arrival clk_core SS] - [mean_clock_arrival clk_axi SS]}]
   incr stage_count
 }
-puts [format "clock tree: %d delay buffers at the clk_axi root, %.1f ps left" $stage_count $gap]
+puts [format "clock tree: %d delay buffers at the clk_axi root" $stage_count]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -94,6 +218,15 @@ foreach corner {SS FF} {
   puts [format "before repair, corner %s: setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner]]
+}
+
+# Free the partition side of the repeated scan and ready inputs for hold repair. Each of
+# these nets runs from a repeater in the nearest row channel to the partition's pin, and at
+# the fast corner a path into a partition's first flop can need a few ps more there.
+foreach net [$block getNets] {
+  if {[string match scan_in_*_partition [$net getName]] || [string match rc*_ready_partition [$net getName]]} {
+    $net setDoNotTouch 0
+  }
 }
 
 # Repair setup at the slow corner, then hold at both with the partition's margin. Thousands
