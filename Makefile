@@ -104,7 +104,7 @@ sim:
 	    echo "sim: $$run passed"; else echo "sim: $$run FAILED, see $(BUILD)/sim/$$run.log"; failed=1; fi; \
 	done; exit $$failed
 
-# Sign-off checks that CI runs on every landing
+# Sign-off checks that CI runs on every landing. Coverage joins the bench from RTL freeze on.
 SIGNOFF := signoff run -j 4
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -114,10 +114,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 bench: bench-binner bench-bin_engine
 
 bench-binner:
-	$(SIGNOFF) signoff/binner.toml --only lock,design,bench --out $(SIGNOFF_OUT)/binner.bench
+	$(SIGNOFF) signoff/binner.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/binner.bench
 
 bench-bin_engine:
-	$(SIGNOFF) signoff/bin_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bin_engine.bench
+	$(SIGNOFF) signoff/bin_engine.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bin_engine.bench
 
 mutants: mutants-binner mutants-bin_engine
 
@@ -146,3 +146,4 @@ ci:
 
 -include flow/backend.mk
 -include flow/dft.mk
+-include flow/signoff.mk

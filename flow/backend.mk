@@ -33,7 +33,8 @@ bin_engine-gds: bin_engine-final
 # Views of the routed partition for the top, one corner a session
 bin_engine-views: bin_engine-final
 	@for corner in SS TT FF; do \
-	  $(STAGE) $(PART)/abstract_routed/$$corner $(PART)/abstract_routed/bin_engine_$$corner.lib -- \
+	  $(STAGE) $(PART)/abstract_routed/$$corner $(PART)/abstract_routed/bin_engine_$$corner.lib \
+	    $(PART)/abstract_routed/bin_engine_$$corner.latency -- \
 	    flow/bin_engine/routed_views.tcl $(LIBRARIES) $(PART)/final.odb $(PART)/final.spef $(PART_SDC) -- \
 	    env CORNER=$$corner $(LAYOUT) flow/bin_engine/routed_views.tcl || exit 1; \
 	done
@@ -41,9 +42,11 @@ bin_engine-views: bin_engine-final
 # Top back end, on the routed partition's abstract and views
 TOP_VIEWS := build/bin_engine/abstract_routed
 TOP_BACKEND_INPUTS := flow/binner/corner_views.tcl flow/common/physical.tcl flow/common/corners.tcl \
-  flow/common/figures.tcl $(TOP_SDC) $(TOP_VIEWS)/bin_engine.lef $(TOP_VIEWS)/bin_engine_SS.lib $(TOP_VIEWS)/bin_engine_FF.lib
+  flow/common/figures.tcl $(TOP_SDC) $(TOP_VIEWS)/bin_engine.lef $(TOP_VIEWS)/bin_engine_SS.lib $(TOP_VIEWS)/bin_engine_FF.lib \
+  $(TOP_VIEWS)/bin_engine_SS.latency
 TOP_LAYOUT := env PERIOD=$(PERIOD) BUILD_DIR=$(TOP) SDC=constraints/binner.func.sdc PART_LEF=$(TOP_VIEWS)/bin_engine.lef \
-  PART_LIB_SS=$(TOP_VIEWS)/bin_engine_SS.lib PART_LIB_FF=$(TOP_VIEWS)/bin_engine_FF.lib $(PNR)
+  PART_LIB_SS=$(TOP_VIEWS)/bin_engine_SS.lib PART_LIB_FF=$(TOP_VIEWS)/bin_engine_FF.lib \
+  PART_LATENCY_SS=$(TOP_VIEWS)/bin_engine_SS.latency $(PNR)
 
 .PHONY: binner-cts binner-route binner-final binner-gds binner-backend
 
@@ -65,3 +68,43 @@ binner-gds: binner-final bin_engine-gds
 	@$(STAGE) $(TOP)/gds $(TOP)/final.gds -- flow/common/gds.py $(TOP)/final.def $(PART)/final.gds $(TOP_VIEWS)/bin_engine.lef -- \
 	  $(GDS_MERGE) -rd source=$(TOP)/final.def -rd out=$(TOP)/final.gds -rd lefs="$(KIT_LEFS) $(TOP_VIEWS)/bin_engine.lef" \
 	  -rd gds="$(KIT_GDS) $(PART)/final.gds" -rd empty="fakeram7_*"
+
+# Views of the routed top for the accelerator, one corner a session
+.PHONY: binner-views handoff
+
+binner-views: binner-final
+	@for corner in SS TT FF; do \
+	  $(STAGE) $(TOP)/views/$$corner $(TOP)/views/binner_$$corner.lib -- flow/binner/handoff_views.tcl \
+	    flow/common/physical.tcl $(LIBRARIES) $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) \
+	    $(TOP_VIEWS)/bin_engine.lef $(TOP_VIEWS)/bin_engine_$$corner.lib -- \
+	    env CORNER=$$corner PART_VIEWS=$(TOP_VIEWS) $(TOP_LAYOUT) flow/binner/handoff_views.tcl || exit 1; \
+	done
+
+# Hand-off views of both levels at the base revision: GDS, LEF, Liberty at each corner,
+# netlist, extracted parasitics and constraints by mode
+HANDOFF := $(BUILD)/handoff/870
+handoff: bin_engine-gds bin_engine-views binner-gds binner-views
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/bin_engine $(HANDOFF)/binner
+	cp $(PART)/final.gds $(PART)/final.v $(PART)/final.spef $(PART)/final.odb $(HANDOFF)/bin_engine/
+	cp $(TOP_VIEWS)/bin_engine.lef $(TOP_VIEWS)/bin_engine_SS.lib $(TOP_VIEWS)/bin_engine_TT.lib \
+	  $(TOP_VIEWS)/bin_engine_FF.lib $(HANDOFF)/bin_engine/
+	cp constraints/bin_engine.func.sdc constraints/bin_engine.shift.sdc constraints/margins.sdc $(HANDOFF)/bin_engine/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.odb $(HANDOFF)/binner/
+	cp $(TOP)/views/binner.lef $(TOP)/views/binner_SS.lib $(TOP)/views/binner_TT.lib $(TOP)/views/binner_FF.lib \
+	  $(HANDOFF)/binner/
+	cp constraints/binner.func.sdc constraints/binner.shift.sdc constraints/margins.sdc $(HANDOFF)/binner/
+	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $(HANDOFF)"; ls -R $(HANDOFF)
+
+# Pictures of the routed levels
+.PHONY: bin_engine-routed-picture binner-routed-picture
+bin_engine-routed-picture: bin_engine-final
+	@$(STAGE) $(PART)/routed_picture $(PART)/routed.png -- flow/common/routed_picture.tcl flow/common/physical.tcl \
+	  $(PART)/final.def -- env PICTURE_DEF=$(PART)/final.def PICTURE_OUT=$(PART)/routed.png PICTURE_WIDTH=1200 \
+	  $(PICTURE) flow/common/routed_picture.tcl
+
+binner-routed-picture: binner-final
+	@$(STAGE) $(TOP)/routed_picture $(TOP)/routed.png -- flow/common/routed_picture.tcl flow/common/physical.tcl \
+	  $(TOP)/final.def $(TOP_VIEWS)/bin_engine.lef -- env PICTURE_DEF=$(TOP)/final.def PICTURE_OUT=$(TOP)/routed.png \
+	  PICTURE_LEF=$(TOP_VIEWS)/bin_engine.lef PICTURE_WIDTH=1000 $(PICTURE) flow/common/routed_picture.tcl
