@@ -81,19 +81,33 @@ binner-views: binner-final
 	done
 
 # Hand-off views of both levels at the base revision: GDS, LEF, Liberty at each corner,
-# netlist, extracted parasitics and constraints by mode
+# netlist, extracted parasitics, and the constraints of each mode resolved at its period
+HANDOFF_PERIOD := 1149.4
 HANDOFF := $(BUILD)/handoff/870
+HANDOFF_SDC = env PERIOD=$(HANDOFF_PERIOD) THREADS=$(THREADS) $(PNR) flow/common/resolved_sdc.tcl
+
 handoff: bin_engine-gds bin_engine-views binner-gds binner-views
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/bin_engine $(HANDOFF)/binner
-	cp $(PART)/final.gds $(PART)/final.v $(PART)/final.spef $(PART)/final.odb $(HANDOFF)/bin_engine/
-	cp $(TOP_VIEWS)/bin_engine.lef $(TOP_VIEWS)/bin_engine_SS.lib $(TOP_VIEWS)/bin_engine_TT.lib \
-	  $(TOP_VIEWS)/bin_engine_FF.lib $(HANDOFF)/bin_engine/
-	cp constraints/bin_engine.func.sdc constraints/bin_engine.shift.sdc constraints/margins.sdc $(HANDOFF)/bin_engine/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.odb $(HANDOFF)/binner/
-	cp $(TOP)/views/binner.lef $(TOP)/views/binner_SS.lib $(TOP)/views/binner_TT.lib $(TOP)/views/binner_FF.lib \
-	  $(HANDOFF)/binner/
-	cp constraints/binner.func.sdc constraints/binner.shift.sdc constraints/margins.sdc $(HANDOFF)/binner/
+	cp $(PART)/final.gds $(HANDOFF)/bin_engine/bin_engine.gds
+	cp $(PART)/final.v $(HANDOFF)/bin_engine/bin_engine.v
+	cp $(PART)/final.spef $(HANDOFF)/bin_engine/bin_engine.spef
+	cp $(TOP_VIEWS)/bin_engine.lef $(HANDOFF)/bin_engine/bin_engine.lef
+	for corner in SS TT FF; do cp $(TOP_VIEWS)/bin_engine_$$corner.lib $(HANDOFF)/bin_engine/; done
+	cp $(TOP)/final.gds $(HANDOFF)/binner/binner.gds
+	cp $(TOP)/final.v $(HANDOFF)/binner/binner.v
+	cp $(TOP)/final.spef $(HANDOFF)/binner/binner.spef
+	cp $(TOP)/views/binner.lef $(HANDOFF)/binner/binner.lef
+	for corner in SS TT FF; do cp $(TOP)/views/binner_$$corner.lib $(HANDOFF)/binner/; done
+	@for mode in func shift; do \
+	  env STAGE_DB=$(PART)/final.odb MODE_SDC=constraints/bin_engine.$$mode.sdc \
+	    SDC_OUT=$(HANDOFF)/bin_engine/bin_engine_$$mode.sdc $(HANDOFF_SDC) > $(HANDOFF)/bin_engine_$$mode.sdc.log 2>&1 && \
+	  env STAGE_DB=$(TOP)/final.odb MODE_SDC=constraints/binner.$$mode.sdc PART_LEF=$(TOP_VIEWS)/bin_engine.lef \
+	    PART_LIB=$(TOP_VIEWS)/bin_engine_SS.lib SDC_OUT=$(HANDOFF)/binner/binner_$$mode.sdc \
+	    $(HANDOFF_SDC) > $(HANDOFF)/binner_$$mode.sdc.log 2>&1 || { echo "handoff: $$mode constraints failed"; exit 1; }; \
+	  grep -h "^sdc:" $(HANDOFF)/*_$$mode.sdc.log; \
+	done
+	@rm -f $(HANDOFF)/*.log
 	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $(HANDOFF)"; ls -R $(HANDOFF)
 
