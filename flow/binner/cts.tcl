@@ -35,6 +35,10 @@ if {[llength $chain_buffers]} {
 # repeaters, and the clocks and the test controls are left alone.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Keep those buffers through every later repair. Setup repair at global route rebuilt the
+# cone behind sp_ready and took its buffer out, which left the port on a gate's input.
+set_opt_config -keep_port_buffers 1
+
 # Build the scan_en and scan_mode buffer trees. Case analysis holds both at 0, and repair
 # skips constant nets, so it is lifted for one repair of slew, load and fanout. No later
 # repair sees these nets, and routed wires add load, so a fifth of the limit is kept in hand.
