@@ -115,7 +115,7 @@ handoff: bin_engine-gds bin_engine-views binner-gds binner-views
 .PHONY: bin_engine-routed-picture binner-routed-picture
 bin_engine-routed-picture: bin_engine-final
 	@$(STAGE) $(PART)/routed_picture $(PART)/routed.png -- flow/common/routed_picture.tcl flow/common/physical.tcl \
-	  $(PART)/final.def -- env PICTURE_DEF=$(PART)/final.def PICTURE_OUT=$(PART)/routed.png PICTURE_WIDTH=1200 \
+	  $(PART)/final.def -- env PICTURE_DEF=$(PART)/final.def PICTURE_OUT=$(PART)/routed.png PICTURE_WIDTH=700 \
 	  $(PICTURE) flow/common/routed_picture.tcl
 
 binner-routed-picture: binner-final
