@@ -13,10 +13,10 @@ the *Binner plan*, and every port and register in *Ports and registers*.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels and both revisions under
-``build/handoff/REVISION/LEVEL/``, where REVISION is ``870`` or ``900`` and LEVEL is
-``binner`` or ``bin_engine``. The ``bin_engine`` views are those that the top was built
-with, and you need them only to reproduce the top's own runs.
+``make handoff`` builds the views of both levels under ``build/handoff/870/LEVEL/``, where
+LEVEL is ``binner`` or ``bin_engine``. The upper bin's views will follow under
+``build/handoff/900/`` with its ECO rounds. The ``bin_engine`` views are those that the top
+was built with, and you need them only to reproduce the top's own runs.
 
 .. list-table::
    :header-rows: 1
@@ -26,25 +26,24 @@ with, and you need them only to reproduce the top's own runs.
      - Notes
    * - Layout
      - ``LEVEL.gds``
-     - the top's GDS has the partitions and SRAM layouts merged in
+     - the top's GDS has the partitions merged in; the SRAMs are their abstracts' empty cells
    * - Abstract
      - ``LEVEL.lef``
      - outline, pins, and obstructions on M1 to M7 (M1 to M6 for a partition)
    * - Timing model
      - ``LEVEL_CORNER.lib``
-     - one per corner (SS, TT and FF)
+     - one per corner (SS, TT and FF), each written in a session with that corner alone
    * - Netlist
      - ``LEVEL.v``
      - the routed netlist, with scan chains
    * - Parasitics
-     - ``LEVEL_CORNER.spef``
-     - one per extraction corner
+     - ``LEVEL.spef``
+     - one extraction, because the kit has one set of RC rules for every corner
    * - Constraints
      - ``LEVEL_MODE.sdc``
-     - one per mode, ``func`` and ``shift``
-   * - ECO scripts
-     - ``eco/``
-     - for ``900`` only, the rounds that turn the base database into the upper bin
+     - one per mode, ``func`` and ``shift``, resolved at the base revision's 1,149.4 ps
+
+A file ``SHA256SUMS`` lists every view with its checksum.
 
 The block uses M1 to M7 and lays its supply straps on M7. Connect the chip's grid to those
 straps from M8. The block's static IR-drop budget of 2% per rail is counted from its M7
@@ -135,8 +134,9 @@ again before setting COMMIT.
 Status
 ------
 
-Routing, GDS, extracted parasitics and sign-off are not yet built, at either level or
-revision. Until they are, ``make handoff`` cannot produce the layout, parasitics or
-post-route timing models, and the timing figures in the *Binner plan* are estimates. The
-SRAM timing in every view rests on typical-only Liberty models and stays an estimate after
-sign-off.
+The base revision is built at both levels to GDS, with extracted parasitics and post-route
+timing models, and ``make handoff`` gathers them. The partition is signed off at 870 MHz. The
+top passes every check of its sign-off but the static IR drop, which waits on a fault of the
+sign-off command and is listed in the README, so the top is not yet signed off. The upper
+bin's views do not exist yet. The SRAM timing in every view rests on typical-only Liberty
+models and stays an estimate after sign-off.

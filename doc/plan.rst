@@ -574,3 +574,14 @@ is not empty are binning cycles. The workload keeps ``sp_ready`` and all ``rc<n>
 high, and its render-core models return each list's word within a few cycles. The same run gives the switching activity for the power
 analysis. The run with back-to-back one-entry lists (``test=one_entry``) also prints
 ``drain_per_kcycle``.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands in commit 189f183, the last change under ``rtl/``. The first
+full pass to GDS and sign-off, in its run record, asked for no RTL change: the
+partition signs off as it is, and what the top still misses lies in its layout. From the
+freeze on, a change to ``rtl/`` needs a reason from a report, a review row or a failing test,
+written in its commit message, and CI runs code coverage beside the mutants. The netlist,
+floorplan, pins and clock tree freeze later, at netlist freeze, before the timing ECO of the
+upper bin.

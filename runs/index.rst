@@ -171,8 +171,50 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 0
      - 124,475.5
      - :doc:`first_route`
+   * - 7b
+     - binner
+     - clock tree
+     - -115.1
+     - -561.3
+     - +8.1
+     -
+     - not run
+     - 123,562.7
+     - :doc:`first_full_pass`
+   * - 7b
+     - binner
+     - routed
+     - +1.4
+     - 0
+     - +12.9
+     - 6 edges at global route
+     - 0
+     - 124,616.5
+     - :doc:`first_full_pass`
+   * - 7b
+     - bin_engine
+     - sign-off, 1,149.4 ps
+     - +4.1
+     - 0
+     - +7.7
+     -
+     - 0
+     - 7,698.3
+     - :doc:`first_full_pass`
+   * - 7b
+     - binner
+     - sign-off, 1,149.4 ps
+     - +12.9
+     - 0
+     - +11.7
+     -
+     - 0
+     -
+     - :doc:`first_full_pass`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.
 
-The project's own checks were each seen to fail on a bad input; see :doc:`checks_on_bad_inputs`.
+The project's own checks were each seen to fail on a bad input; see :doc:`checks_on_bad_inputs`
+and :doc:`own_checks`. The sign-off rows give the sign-off command's own figures, and its DRC
+column counts the deck's violations.

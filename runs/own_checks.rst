@@ -273,3 +273,8 @@ Not run: ``make signoff`` itself, which rebuilds both levels; only its dry run
 The flat check was not seen to pass, because every session of the existing data fails on the
 loops and the scan-input hold. Flat timing uses the partition's run ``bin_engine.full3``, whose
 report was not written, so that run's own verdict is not known.
+
+The same checks on the layouts of run 7b, where flat timing passes at every corner and mode,
+are recorded in :doc:`first_full_pass`. The check of the top's own cells' IR drop
+(``make ir-top-cells``) was added then, and failed on a voltage file with one pin at 0.69 V and
+on a missing rail.

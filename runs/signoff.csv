@@ -1,0 +1,32 @@
+name,figure,value
+bin_engine,bench_cycles,10416
+bin_engine,bench_drain_per_kcycle,1000
+bin_engine,bench_intake_per_kcycle,1000
+bin_engine,cell_area_um2,3333.22
+bin_engine,core_area_um2,14135.2
+bin_engine,die_area_um2,14668.5
+bin_engine,excepted_endpoints,0
+bin_engine,exceptions,2
+bin_engine,hold_slack_ns,0.007692
+bin_engine,period_ns,1.1494
+bin_engine,power_mw,38.8906
+bin_engine,setup_slack_ns,0.004101
+bin_engine,synth_cells,18805
+bin_engine,timed_endpoints,18814
+bin_engine,wire_length_um,159265
+binner,bench_cycles,10416
+binner,bench_drain_per_kcycle,1000
+binner,bench_intake_per_kcycle,1000
+binner,cell_area_um2,6950.29
+binner,core_area_um2,198947
+binner,die_area_um2,200943
+binner,excepted_endpoints,8
+binner,exceptions,6
+binner,hold_slack_ns,0.011657
+binner,max_delays_ns,6.1494
+binner,period_ns,1.1494
+binner,power_mw,313.934
+binner,setup_slack_ns,0.012898
+binner,synth_cells,20757
+binner,timed_endpoints,39705
+binner,wire_length_um,602126
