@@ -131,8 +131,8 @@ runs 3 and 5 for row 6).
      - high
      - Synchronizers of plain flops, with assertion and release both synchronous, and their
        latency counted in the minimum reset length.
-     - ``test=reset_axi``; the clock-domain crossing check of sign-off needs the final
-       netlist and has not run yet
+     - ``test=reset_axi``, and the clock-domain crossing check of sign-off on the final
+       netlists of run 7b, which passed at both levels
    * - 14
      - A pass could start with half-written slice settings, and a new threshold acted one
        pass early.
