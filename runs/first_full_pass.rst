@@ -104,6 +104,9 @@ antenna, rebuilt, levels, faults and record had nothing to judge. Its figures we
     PASS  mutants      2 of 2 items passed, 2393 s
     SIGNOFF PASS bin_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A second whole run on commit 6d2c409, with those figures committed, gave ``SIGNOFF PASS
+bin_engine: 29 passed``, the record check included (17 of 17 figures within their bounds).
+
 The top passed every check but ``ir``. The run started before ``signoff/pending`` held the
 two IR rows, so its verdict line reads FAIL::
 
