@@ -309,11 +309,37 @@ of which the top's own logic is 2.8 mW. Code coverage from the testbench is 99.4
 on 413 of the top's 2,064 windows and 36 of the partition's 160, found no violation beyond
 the classes that stock blocks break.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran end to end in a clean clone of commit d800540, in 2 hours 45 minutes on
+15 cores beside other runs. Every layout figure, sign-off figure and own check came out equal
+to those above, so the flow repeats exactly. Its summary::
+
+    bin_engine-backend                           pass
+    signoff-bin_engine                           FAIL
+    binner-backend                               pass
+    signoff-binner                               FAIL
+    dft                                          pass
+    flat-timing                                  pass
+    level-checks                                 pass
+    ir-sum                                       pass
+    ir-top-cells                                 pass
+
+Both sign-off failures come from that commit's age. It had no ``runs/signoff.csv`` yet, so the
+record check failed at both levels, and the top's levels check then failed because the
+partition's report read FAIL::
+
+    SIGNOFF FAIL bin_engine (not signed off): 27 passed; failed: record; ...
+    SIGNOFF FAIL binner (not signed off): 26 passed; failed: levels, record; open: ir; ...
+
+On commit 6d2c409, with the figures committed, the partition reads SIGNOFF PASS. The top's
+whole run was not repeated there, so its verdict with the record and the levels check in
+place (expected SIGNOFF OPEN, ir alone open) has not been seen.
+
 Not run
 -------
 
 The scan shift simulation and the four-state reset check ran on the placed netlists, as
 before, and not on the routed ones. ``make level-checks`` traced every flop of the routed top
-onto its chain (8,148 of 8,148). ``make signoff`` was not yet run end to end from a clean
-checkout when these figures were taken: its steps were run one by one on this pass's
-layouts.
+onto its chain (8,148 of 8,148).
