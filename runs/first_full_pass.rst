@@ -337,9 +337,11 @@ On commit 6d2c409, with the figures committed, the partition reads SIGNOFF PASS.
 whole run was not repeated there, so its verdict with the record and the levels check in
 place (expected SIGNOFF OPEN, ir alone open) has not been seen.
 
-Not run
--------
+Scan and reset on the routed netlists
+-------------------------------------
 
-The scan shift simulation and the four-state reset check ran on the placed netlists, as
-before, and not on the routed ones. ``make level-checks`` traced every flop of the routed top
-onto its chain (8,148 of 8,148).
+The scan shift simulation and the four-state reset check of ``make signoff`` first ran on the
+placed netlists only. They now run on the routed netlists of run 7b too (``make dft-final``,
+recorded in :doc:`own_checks`): every chain of both levels shifts, and no control output is
+unknown after reset. ``make level-checks`` traced every flop of the routed top onto its chain
+(8,148 of 8,148).

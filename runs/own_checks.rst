@@ -28,6 +28,10 @@ and the scan and reset checks. Their output goes to ``build/own``.
        the partition abstract ``LEVEL_PART_LEF`` that its sign-off names
    * - ``ir-sum``
      - ``scripts/ir_sum.py`` on both levels' ``report.json``
+   * - ``dft-final``
+     - the scan shift simulation through every chain and the four-state reset check, on the
+       routed netlists ``build/bin_engine/final.v`` and ``build/binner/final.v`` that sign-off
+       reads, into ``build/dft/final``
 
 Flat timing
 -----------
@@ -278,3 +282,29 @@ The same checks on the layouts of run 7b, where flat timing passes at every corn
 are recorded in :doc:`first_full_pass`. The check of the top's own cells' IR drop
 (``make ir-top-cells``) was added then, and failed on a voltage file with one pin at 0.69 V and
 on a missing rail.
+
+Scan and reset on the routed netlists
+-------------------------------------
+
+``make dft`` runs the scan shift simulation and the four-state reset check on the placed
+netlists, as CI does. ``make dft-final`` runs the same scripts and benches on the routed
+netlists, with their clock trees, hold buffers and repeaters, and ``make signoff`` runs it
+after ``make dft``. On the layouts of run 7b every one of the partition's 8 chains and the top's
+79 (its own 15 and the partitions' 64) shifted its pattern out after exactly its length, and
+no control output of either level was unknown after reset (9 of the partition, 37 of the top,
+for 400 cycles). The two shift runs took 7 s and 31 s, the reset runs 1 s and 4 s.
+
+Both failed once on a broken copy of the routed partition netlist, made in ``build/own/bad``
+by a short Python edit and not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - What it printed
+   * - scan enable of ``buffer.count[1]`` tied to 0
+     - ``scan: chain  0 FAIL, 603 of 603 bits wrong after 539 cycles``, ``scan: bin_engine 7
+       passed, 1 failed``
+   * - the output buffer of ``st_idle`` fed from an undriven net
+     - ``st_idle known from edge 410, unknown in 400 of 400 cycles after release``,
+       ``RESET CHECK FAIL: 1 controls unknown after reset``
