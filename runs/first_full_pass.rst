@@ -126,6 +126,8 @@ the nearest M7 via. That run of strap (about 2.9 ohm) gives about 6.9 of the 7.9
 partition's own run already counts its straps, with the current spread over its cells. The
 top's own cells drop at most 0.248% on VDD and 0.235% on VSS, which ``make ir-top-cells`` reads
 from the same voltage files and holds to the top's 0.6% share.
+The whole run from a clean checkout of commit c6ce213, with both rows listed, reads SIGNOFF
+OPEN with ``ir`` alone open (*make signoff from a clean checkout*, below).
 
 .. list-table:: Sign-off timing at 1,149.4 ps (ps)
    :header-rows: 1
@@ -333,9 +335,34 @@ partition's report read FAIL::
     SIGNOFF FAIL bin_engine (not signed off): 27 passed; failed: record; ...
     SIGNOFF FAIL binner (not signed off): 26 passed; failed: levels, record; open: ir; ...
 
-On commit 6d2c409, with the figures committed, the partition reads SIGNOFF PASS. The top's
-whole run was not repeated there, so its verdict with the record and the levels check in
-place (expected SIGNOFF OPEN, ir alone open) has not been seen.
+On commit 6d2c409, with the figures committed, the partition reads SIGNOFF PASS.
+
+``make signoff`` ran again end to end in a clean clone of commit c6ce213, with an empty build
+folder, in 1 hour 18 minutes on 15 cores beside one CI run. It now includes ``make dft-final``.
+Every layout figure, sign-off figure and own check came out equal to run 7b's, and the record
+check passed at both levels against ``runs/signoff.csv``. Its summary::
+
+    bin_engine-backend                           pass
+    signoff-bin_engine                           pass
+    binner-backend                               pass
+    signoff-binner                               pass
+    dft                                          pass
+    dft-final                                    pass
+    flat-timing                                  pass
+    level-checks                                 pass
+    ir-sum                                       pass
+    ir-top-cells                                 pass
+
+The two verdict lines::
+
+    SIGNOFF PASS bin_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN binner (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top is open on its IR check alone, which sign-off 1.6d read again with the same figures as
+before (VDD 1.135%, VSS 1.359% at ``u_part0``, limit 0.6%), so the two 'tool:' rows in
+``signoff/pending`` stand. The top's own cells drop at most 0.248% and 0.235%
+(``make ir-top-cells``), and the two levels sum to 1.531% and 1.682% (``make ir-sum``, limit
+2%). The clone held no locked limits beside it, so the lock comparison did not apply there.
 
 Scan and reset on the routed netlists
 -------------------------------------
