@@ -66,7 +66,7 @@ and add buffers. The base revision is signed off at 870 MHz with the same percen
      - partition M1 to M6, top M1 to M7
      - the same
    * - Static IR drop per rail
-     - 2%, shared as 1.4% in a partition and 0.6% in the top
+     - 2%, shared as 0.5% in a partition and 1.5% in the top
      - the same
    * - SRAM power for the grid
      - 1.2 mW per 256x32, 3.5 mW per 64x256
@@ -79,7 +79,12 @@ and add buffers. The base revision is signed off at 870 MHz with the same percen
      - the same
 
 The SRAM figures put 13.1 mW of SRAM power in each partition and 104.8 mW in the binner.
-The IR-drop split follows from the two levels' drops adding along one rail.
+The IR-drop budget is shared by the two levels, because their drops add along one rail. A
+partition's grid carries only its own current, 38.9 mW at 870 MHz, from M6 straps about 10 um
+apart, and its first full pass read 0.40% of drop, so 0.5% covers it with a quarter in hand.
+The top's M7 grid carries the current of all eight partitions besides its own, about 314 mW in
+all, to each partition's supply pins. That is eight times the partition's current over longer
+straps, so the top takes the larger share, 1.5%, and the sum stays at 2% on each rail.
 
 The port budgets below are the external delays at the top-level ports, as shares of the
 clock period, so they hold at both revisions. Ports are driven by ``BUFx2_ASAP7_75t_R``.

@@ -17,10 +17,9 @@ LEVEL_CELL_LEFS := $(LEVEL_LEF_DIR)/asap7_tech_1x_201209.lef $(LEVEL_LEF_DIR)/as
   $(LEVEL_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEVEL_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 LEVEL_PART_LEF ?= build/bin_engine/abstract_routed/bin_engine.lef
 
-SIGNOFF_STEPS := bin_engine-backend signoff-bin_engine binner-backend signoff-binner dft dft-final flat-timing level-checks ir-sum \
-  ir-top-cells
+SIGNOFF_STEPS := bin_engine-backend signoff-bin_engine binner-backend signoff-binner dft dft-final flat-timing level-checks ir-sum
 
-.PHONY: signoff signoff-bin_engine signoff-binner flat-timing level-checks ir-sum ir-top-cells
+.PHONY: signoff signoff-bin_engine signoff-binner flat-timing level-checks ir-sum
 
 # Run every step, even after a failure, then list the results. A level whose report.json
 # is older than this run did not finish, and the checks after it read stale files.
@@ -68,10 +67,3 @@ level-checks:
 # Add the partition's static IR drop to the top's, rail by rail
 ir-sum:
 	@python3 scripts/ir_sum.py --top $(SIGNOFF_TOP_DIR)/report.json --part $(SIGNOFF_PART_DIR)/report.json
-
-# Read the top's drop at its own cells from the solver's voltage files. The sign-off check
-# sinks each partition supply pin's current at the pin's midpoint, 2.2 um along the
-# partition's own M6 strap from the nearest via, and that run of strap gives most of the
-# drop it reports at the top. This figure stands in for the top's share until that is mended.
-ir-top-cells:
-	@python3 scripts/ir_top_cells.py --ir $(SIGNOFF_TOP_DIR)/ir

@@ -7,8 +7,9 @@ kit = "asap7"
 cells = 48000
 
 [limits]
-# The 2% static drop per rail is shared with the top level, whose part is 0.6%
-ir_drop_pct = 1.4
+# The 2% static drop per rail is shared with the top level, whose grid carries all eight
+# partitions' current and takes 1.5%
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
@@ -40,3 +41,8 @@ min = 990
 [[goal]]
 figure = "bench_drain_per_kcycle"
 min = 990
+
+# Outline that 53% utilization at placement gives, fixed at RTL freeze (153.468 x 95.580 um)
+[[goal]]
+figure = "die_area_um2"
+max = 14700

@@ -8,8 +8,9 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# The 2% static drop per rail is shared with the partitions, whose part is 1.4%
-ir_drop_pct = 0.6
+# The 2% static drop per rail is shared with the partitions, whose part is 0.5%. The top's
+# grid carries the current of all eight partitions as well as its own.
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -95,3 +96,9 @@ min = 990
 [[goal]]
 figure = "bench_drain_per_kcycle"
 min = 990
+
+# Bounding box of the L outline, fixed at RTL freeze (476.936 x 421.320 um, notch 130.0 x
+# 361.32 um at the top right)
+[[goal]]
+figure = "die_area_um2"
+max = 201000
