@@ -15,6 +15,12 @@ EQUIV := tools/eqcheck/run.sh
 # Constraint lines that matched nothing or could not run, in any log
 SDC_CHECK := tools/hooks/sdc_check.sh
 
+# Layout tool settings that the top's stages source
+LAYOUT_HOOK := tools/hooks/top_layout.tcl
+
+# Hold repair pads only the ends that miss its margin
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # Pictures, drawn by OpenROAD itself
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
