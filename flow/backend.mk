@@ -44,7 +44,7 @@ TOP_VIEWS := build/bin_engine/abstract_routed
 TOP_BACKEND_INPUTS := flow/binner/corner_views.tcl flow/common/physical.tcl flow/common/corners.tcl \
   flow/common/figures.tcl $(TOP_SDC) $(TOP_VIEWS)/bin_engine.lef $(TOP_VIEWS)/bin_engine_SS.lib $(TOP_VIEWS)/bin_engine_FF.lib \
   $(TOP_VIEWS)/bin_engine_SS.latency
-TOP_LAYOUT := env PERIOD=$(PERIOD) BUILD_DIR=$(TOP) SDC=constraints/binner.func.sdc PART_LEF=$(TOP_VIEWS)/bin_engine.lef \
+TOP_LAYOUT := env PERIOD=$(PERIOD) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" BUILD_DIR=$(TOP) SDC=constraints/binner.func.sdc PART_LEF=$(TOP_VIEWS)/bin_engine.lef \
   PART_LIB_SS=$(TOP_VIEWS)/bin_engine_SS.lib PART_LIB_FF=$(TOP_VIEWS)/bin_engine_FF.lib \
   PART_LATENCY_SS=$(TOP_VIEWS)/bin_engine_SS.latency $(PNR)
 
@@ -53,11 +53,11 @@ TOP_LAYOUT := env PERIOD=$(PERIOD) BUILD_DIR=$(TOP) SDC=constraints/binner.func.
 binner-backend: binner-gds
 
 binner-cts: binner-place bin_engine-views
-	@$(STAGE) $(TOP)/5_cts $(TOP)/5_cts.odb -- flow/binner/cts.tcl $(TOP_BACKEND_INPUTS) $(TOP)/3_place.odb -- \
+	@$(STAGE) $(TOP)/5_cts $(TOP)/5_cts.odb -- flow/binner/cts.tcl flow/binner/scan_stitch.tcl flow/binner/clock_stages.tcl $(TOP_BACKEND_INPUTS) $(TOP)/3_place.odb -- \
 	  $(TOP_LAYOUT) flow/binner/cts.tcl
 
 binner-route: binner-cts
-	@$(STAGE) $(TOP)/6_route $(TOP)/6_route.odb -- flow/binner/route_detail.tcl $(TOP_BACKEND_INPUTS) $(TOP)/5_cts.odb -- \
+	@$(STAGE) $(TOP)/6_route $(TOP)/6_route.odb -- flow/binner/route_detail.tcl flow/binner/clock_stages.tcl $(TOP_BACKEND_INPUTS) $(TOP)/5_cts.odb -- \
 	  $(TOP_LAYOUT) flow/binner/route_detail.tcl
 
 binner-final: binner-route

@@ -13,8 +13,8 @@ KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 # Run the top's layout on its own thread count
 BINNER_PNR = $(subst -threads $(THREADS),-threads $(BINNER_THREADS),$(PNR))
 BINNER_ENV = env THREADS=$(BINNER_THREADS) PERIOD=$(PERIOD) BUILD_DIR=$(BINNER_BUILD) NETLIST=$(BINNER_NETLIST) \
-  SDC=$(BINNER_SDC) PART_LEF=$(PART_LEF) PART_LIB_SS=$(PART_LIB_SS)
-BINNER_VIEWS = flow/binner/views.tcl flow/common/physical.tcl flow/common/libraries.tcl $(PART_LEF) $(PART_LIB_SS)
+  SDC=$(BINNER_SDC) PART_LEF=$(PART_LEF) PART_LIB_SS=$(PART_LIB_SS) LAYOUT_HOOK=$(LAYOUT_HOOK)
+BINNER_VIEWS = flow/binner/views.tcl $(LAYOUT_HOOK) flow/common/physical.tcl flow/common/libraries.tcl $(PART_LEF) $(PART_LIB_SS)
 
 .PHONY: binner binner-floorplan binner-place binner-groute binner-picture \
 	check-floorplan-binner check-floorplan-bin_engine

@@ -135,25 +135,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Put a delay buffer between a net and the listed loads, at the given place
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-proc delay_stage {input loads name x y} {
-  global block delay_master
-  set buffer [odb::dbInst_create $block $delay_master clkbuf_${name}]
-  set net [odb::dbNet_create $block clknet_${name}]
-  $net setSigType CLOCK
-  foreach pin $loads { $pin connect $net }
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-# List the input pins on a net, leaving out its driver
-proc net_loads {net} {
-  lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }
-}
+source flow/binner/clock_stages.tcl
 
 # Mean slow-corner clock of the partitions' registers: the pins' arrival plus the insertion
 # behind them, which the partition's run writes beside its timing view
@@ -192,17 +174,20 @@ while {$stage_count < 24} {
 }
 puts [format "clock tree: %d delay buffers between the partitions and the top" $stage_count]
 
-# Delay the AXI tree to the core tree's mean arrival with a chain of buffers at its root.
-# The clocks are synchronous, but clk_axi enters on its own port and its tree is balanced
-# alone, about 85 ps ahead of the core registers, and hold repair then fills every path
-# from clk_axi to clk_core with buffers that setup cannot afford.
+# Delay the AXI tree at its root until the paths between the two domains keep the same hold
+# slack in each direction. The AXI settings registers hang one buffer level below their byte
+# gates, and the core's copy of them three levels below its own gate. Balanced on the two
+# trees' mean arrivals, the copy was clocked about 40 ps after the settings at the fast
+# corner, and hold repair put some 6,600 buffers on those 1,024 paths.
 set axi_net [$block findNet clk_axi]
 lassign [[$block findBTerm clk_axi] getFirstPinLocation] found axi_x axi_y
 set stage_count 0
-while {$stage_count < 16} {
-  set gap [expr {[mean_clock_arrival clk_core SS] - [mean_clock_arrival clk_axi SS]}]
-  puts [format "clock tree: clk_axi registers %.1f ps ahead of clk_core" $gap]
-  if {$gap <= 10} break
+while {$stage_count < 24} {
+  set into_core [worst_crossing_hold clk_axi clk_core]
+  set into_axi [worst_crossing_hold clk_core clk_axi]
+  puts [format "clock tree: hold from clk_axi into clk_core %.1f ps, from clk_core into clk_axi %.1f ps" \
+    $into_core $into_axi]
+  if {$into_core >= $into_axi - 10} break
   set axi_net [delay_stage $axi_net [net_loads $axi_net] axi_delay_$stage_count $axi_x [expr {$axi_y + 2 * $micron}]]
   detailed_placement
   estimate_parasitics -placement
@@ -212,6 +197,11 @@ puts [format "clock tree: %d delay buffers at the clk_axi root" $stage_count]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Stitch the top's chains again along the tree's leaves, so that most hops join two flops
+# under one leaf buffer and need no hold repair
+source flow/binner/scan_stitch.tcl
+stitch_top_chains 1
 
 # Report the tree before repair
 foreach clock {clk_core clk_axi} {
@@ -233,18 +223,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair setup at the slow corner, then hold at both with the partition's margin. Thousands
-# of ends miss hold, most of them ports timed against a register on another branch of a
-# 450 ps tree, so the buffer cap is raised and the repair runs again while it gains.
+# Repair setup at the slow corner. Hold is repaired once, on the global routes, where the
+# clock wires have their real layers and lengths: on this placement's estimate the fast
+# corner's clock arrivals came out 23 ps early at the median and up to 66 ps at some leaves.
 repair_design
 repair_timing -setup -setup_margin 10
-for {set round 1} {$round <= 4} {incr round} {
-  set before [worst_slack -min]
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-  set after [worst_slack -min]
-  puts [format "hold repair, round %d: %.1f ps to %.1f ps" $round $before $after]
-  if {$after >= 15 || $after <= $before} break
-}
 detailed_placement
 check_placement -verbose
 

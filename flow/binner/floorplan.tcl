@@ -3,6 +3,9 @@
 source flow/binner/views.tcl
 read_verilog $::env(NETLIST)
 link_design binner
+
+# Apply the layout tool's own settings, which the database keeps for later stages
+source $::env(LAYOUT_HOOK)
 read_sdc $::env(SDC)
 
 # Find the partitions

@@ -13,8 +13,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Place the top's cells
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
-# Stitch the top's chains by clock domain
+# Stitch the top's chains by clock domain and region
 source flow/binner/scan_stitch.tcl
+stitch_top_chains 0
 
 # Repair and legalize
 estimate_parasitics -placement

@@ -19,6 +19,32 @@ foreach corner {SS FF} {
   puts [format "global route, corner %s: setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
+# Delay the AXI tree further until the clock domains' crossing keeps even hold slack on the
+# global routes. The clock wires come out slower here than on the placement's estimate, most
+# under the deep tree of the core's copy of the AXI settings, which moves that crossing by
+# about 20 ps at the fast corner.
+source flow/binner/clock_stages.tcl
+set micron [$block getDbUnitsPerMicron]
+set stage_count 0
+while {[$block findInst clkbuf_axi_delay_$stage_count] ne "NULL"} { incr stage_count }
+set last_stage [$block findInst clkbuf_axi_delay_[expr {$stage_count - 1}]]
+set axi_net [[$last_stage findITerm Y] getNet]
+lassign [$last_stage getLocation] axi_x axi_y
+for {set round 0} {$round < 8} {incr round} {
+  set into_core [worst_crossing_hold clk_axi clk_core]
+  set into_axi [worst_crossing_hold clk_core clk_axi]
+  puts [format "global route: hold from clk_axi into clk_core %.1f ps, from clk_core into clk_axi %.1f ps" \
+    $into_core $into_axi]
+  if {$into_core >= $into_axi - 10} break
+  global_route -start_incremental
+  set axi_net [delay_stage $axi_net [net_loads $axi_net] axi_delay_$stage_count $axi_x [expr {$axi_y + 2 * $micron}]]
+  detailed_placement
+  global_route -end_incremental -guide_file $build/6_route.guide
+  estimate_parasitics -global_routing
+  incr stage_count
+}
+puts [format "global route: %d delay buffers at the clk_axi root in all" $stage_count]
+
 global_route -start_incremental
 repair_design
 
@@ -30,7 +56,11 @@ repair_design -slew_margin 20 -cap_margin 20
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+
+# Repair hold once, here, with a margin for detailed routing. The first full pass moved the
+# fast corner's worst hold by 2 ps between these estimates and the extracted wires. Ends
+# that already meet the margin get no padding.
+repair_timing -hold -hold_margin 12 {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 global_route -end_incremental -guide_file $build/6_route.guide
 
