@@ -19,7 +19,7 @@ LEVEL_PART_LEF ?= build/bin_engine/abstract_routed/bin_engine.lef
 
 SIGNOFF_STEPS := bin_engine-backend signoff-bin_engine binner-backend signoff-binner dft dft-final flat-timing level-checks ir-sum
 
-.PHONY: signoff signoff-bin_engine signoff-binner flat-timing level-checks ir-sum
+.PHONY: signoff signoff-bin_engine signoff-binner flat-timing level-checks cell-census ir-sum
 
 # Run every step, even after a failure, then list the results. A level whose report.json
 # is older than this run did not finish, and the checks after it read stale files.
@@ -63,6 +63,18 @@ level-checks:
 	  $(foreach lef,$(LEVEL_CELL_LEFS) $(LEVEL_PART_LEF),--lef $(lef)) --flow flow/binner || status=1; \
 	if [ $$status -eq 0 ]; then echo "LEVEL CHECKS PASS"; else echo "LEVEL CHECKS FAIL"; fi; \
 	exit $$status
+
+# Count the routed top's cells by class, against the base layout's table. CENSUS_LOG names a
+# stage log whose final cell count must agree.
+CENSUS_SYNTH ?= build/binner/synth.v
+CENSUS_BEFORE ?= runs/top_cells.base.csv
+CENSUS_LOG ?=
+
+cell-census:
+	@mkdir -p $(OWN)
+	@python3 scripts/cell_census.py --def $(SIGNOFF_TOP_DIR)/layout/final.def --synth $(CENSUS_SYNTH) \
+	  $(foreach lef,$(LEVEL_CELL_LEFS) $(LEVEL_PART_LEF),--lef $(lef)) --csv $(OWN)/cell_census.csv \
+	  $(if $(CENSUS_BEFORE),--compare $(CENSUS_BEFORE)) $(if $(CENSUS_LOG),--log $(CENSUS_LOG))
 
 # Add the partition's static IR drop to the top's, rail by rail
 ir-sum:

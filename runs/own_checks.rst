@@ -26,6 +26,10 @@ and the scan and reset checks. Their output goes to ``build/own``.
    * - ``level-checks``
      - ``scripts/check_floorplan.py --final`` on each level's ``layout/final.def``, the top read with
        the partition abstract ``LEVEL_PART_LEF`` that its sign-off names
+   * - ``cell-census``
+     - ``scripts/cell_census.py`` on the top's ``layout/final.def``, a count of its cells by class
+       against the base layout's table ``runs/top_cells.base.csv`` (``CENSUS_BEFORE``); it is not
+       one of the steps of ``signoff``
    * - ``ir-sum``
      - ``scripts/ir_sum.py`` on both levels' ``report.json``
    * - ``dft-final``
