@@ -49,5 +49,17 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - Reset check, top RTL
      - ``sp_valid`` left out of the spill merge's reset
      - ``FATAL: RESET CHECK FAIL: 1 controls unknown after reset``
+   * - Cell census of the routed top
+     - the base DEF cut after its first 1,200,000 lines
+     - ``CELL CENSUS FAIL: DEF stops inside NETS at line 1200000``
+   * - Cell census of the routed top
+     - the base DEF without the line of ``hold15747``
+     - ``CELL CENSUS FAIL: COMPONENTS declares 861286 statements, 861285 read``
+   * - Cell census of the routed top
+     - the same, with the ``COMPONENTS`` count lowered to match
+     - ``CELL CENSUS FAIL: net names an instance hold15747 that COMPONENTS lacks``
+   * - Cell census of the routed top
+     - a stage log whose final figures line gives 61,077 cells
+     - ``CELL CENSUS FAIL: 61,078 cells without the partitions, the flow's figures say 61,077``
 
 Not run on a bad input: the reset check of the partition netlist.
