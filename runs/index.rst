@@ -217,4 +217,5 @@ partition as one macro.
 
 The project's own checks were each seen to fail on a bad input; see :doc:`checks_on_bad_inputs`
 and :doc:`own_checks`. The sign-off rows give the sign-off command's own figures, and its DRC
-column counts the deck's violations.
+column counts the deck's violations. The routed top's cells are counted by class in
+:doc:`top_cells`.
