@@ -174,7 +174,7 @@ The physical-only cells are one row-end cell at each end of the 4,448 rows, whic
 die and the partitions cut into short segments, and taps every 25 um. They are 18% of the
 flow's count.
 
-Hold buffers are the largest class the layout adds, 12,457 in all. More than half of them,
+The layout adds 12,457 hold buffers, second only to the repeaters. More than half of them,
 6,710, sit on the paths from the AXI setting slices (``u_axi_regs.g_slice[*].u_start`` and
 ``u_scale``) into the quantizer's copy (``u_quantizer.u_copy.start`` and ``scale``). These paths
 launch on ``clk_axi`` and capture on ``clk_core``. There is one chain on each of the 1,024 copy
