@@ -74,8 +74,9 @@ binner-gds: binner-final bin_engine-gds
 
 binner-views: binner-final
 	@for corner in SS TT FF; do \
-	  $(STAGE) $(TOP)/views/$$corner $(TOP)/views/binner_$$corner.lib -- flow/binner/handoff_views.tcl \
-	    flow/common/physical.tcl $(LIBRARIES) $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) \
+	  lef=; [ $$corner = SS ] && lef=$(TOP)/views/binner.lef; \
+	  $(STAGE) $(TOP)/views/$$corner $(TOP)/views/binner_$$corner.lib $$lef -- flow/binner/handoff_views.tcl \
+	    flow/common/lef_outline.py flow/common/physical.tcl $(LIBRARIES) $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) \
 	    $(TOP_VIEWS)/bin_engine.lef $(TOP_VIEWS)/bin_engine_$$corner.lib -- \
 	    env CORNER=$$corner PART_VIEWS=$(TOP_VIEWS) $(TOP_LAYOUT) flow/binner/handoff_views.tcl || exit 1; \
 	done
@@ -85,6 +86,8 @@ binner-views: binner-final
 HANDOFF_PERIOD := 1149.4
 HANDOFF := $(BUILD)/handoff/870
 HANDOFF_SDC = env PERIOD=$(HANDOFF_PERIOD) THREADS=$(THREADS) $(PNR) flow/common/resolved_sdc.tcl
+LEF_OUTLINE := --macro binner --size 476.936 421.32 --notch 130.0 361.32 \
+  --covered M1 M2 M3 M4 M5 M6 M7 --free M8 M9 Pad
 
 handoff: bin_engine-gds bin_engine-views binner-gds binner-views
 	@rm -rf $(HANDOFF)
@@ -99,6 +102,7 @@ handoff: bin_engine-gds bin_engine-views binner-gds binner-views
 	cp $(TOP)/final.spef $(HANDOFF)/binner/binner.spef
 	cp $(TOP)/views/binner.lef $(HANDOFF)/binner/binner.lef
 	for corner in SS TT FF; do cp $(TOP)/views/binner_$$corner.lib $(HANDOFF)/binner/; done
+	@python3 scripts/check_lef_outline.py $(HANDOFF)/binner/binner.lef $(LEF_OUTLINE)
 	@for mode in func shift; do \
 	  env STAGE_DB=$(PART)/final.odb MODE_SDC=constraints/bin_engine.$$mode.sdc \
 	    SDC_OUT=$(HANDOFF)/bin_engine/bin_engine_$$mode.sdc $(HANDOFF_SDC) > $(HANDOFF)/bin_engine_$$mode.sdc.log 2>&1 && \
@@ -108,7 +112,7 @@ handoff: bin_engine-gds bin_engine-views binner-gds binner-views
 	  grep -h "^sdc:" $(HANDOFF)/*_$$mode.sdc.log; \
 	done
 	@rm -f $(HANDOFF)/*.log
-	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $(HANDOFF)"; ls -R $(HANDOFF)
 
 # Pictures of the routed levels

@@ -30,5 +30,26 @@ write_timing_model -library_name binner_$corner -cell_name binner $views/binner_
 
 # Write the LEF once, from the slow session
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/binner.lef
+  write_abstract_lef -bloat_occupied_layers $views/binner.abstract.lef
+
+  # Cut the abstract to the L
+  # The abstract blocks the whole bounding box, notch included, and every layer up to Pad.
+  # The notch is left to the projection unit, and the chip's grid reaches the M7 straps from
+  # M8, so obstructions are kept only inside the die polygon and on M7 and below.
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set outline {}
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    lappend outline [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+  }
+  set top_layer [[ord::get_db_tech] findLayer M7]
+  set dropped {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getNumber] > [$top_layer getNumber]} {
+      lappend dropped --drop-layer [$layer getName]
+    }
+  }
+  puts [exec python3 flow/common/lef_outline.py $views/binner.abstract.lef $views/binner.lef \
+    --macro binner --outline $outline {*}$dropped]
 }
