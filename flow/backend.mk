@@ -70,50 +70,87 @@ binner-gds: binner-final bin_engine-gds
 	  -rd gds="$(KIT_GDS) $(PART)/final.gds" -rd empty="fakeram7_*"
 
 # Views of the routed top for the accelerator, one corner a session
-.PHONY: binner-views handoff
+# The views and the hand-off constraints run on fewer threads than the layout, beside other runs.
+VIEW_THREADS ?= 4
+VIEW_PNR = $(subst -threads $(THREADS),-threads $(VIEW_THREADS),$(PNR))
+TOP_VIEW_INPUTS := flow/binner/handoff_views.tcl flow/common/lef_outline.py flow/common/physical.tcl $(LIBRARIES) $(TOP_SDC)
+
+# Write a revision's top views: top build folder, partition views folder
+define top_views
+	@for corner in SS TT FF; do \
+	  lef=; [ $$corner = SS ] && lef=$(1)/views/binner.lef; \
+	  $(STAGE) $(1)/views/$$corner $(1)/views/binner_$$corner.lib $$lef -- $(TOP_VIEW_INPUTS) \
+	    $(1)/final.odb $(1)/final.spef $(2)/bin_engine.lef $(2)/bin_engine_$$corner.lib -- \
+	    env CORNER=$$corner PERIOD=$(PERIOD) BUILD_DIR=$(1) SDC=constraints/binner.func.sdc \
+	    PART_LEF=$(2)/bin_engine.lef PART_VIEWS=$(2) $(VIEW_PNR) flow/binner/handoff_views.tcl || exit 1; \
+	done
+endef
+
+.PHONY: binner-views binner-eco-views eco-inputs handoff handoff-870 handoff-900
 
 binner-views: binner-final
-	@for corner in SS TT FF; do \
-	  lef=; [ $$corner = SS ] && lef=$(TOP)/views/binner.lef; \
-	  $(STAGE) $(TOP)/views/$$corner $(TOP)/views/binner_$$corner.lib $$lef -- flow/binner/handoff_views.tcl \
-	    flow/common/lef_outline.py flow/common/physical.tcl $(LIBRARIES) $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) \
-	    $(TOP_VIEWS)/bin_engine.lef $(TOP_VIEWS)/bin_engine_$$corner.lib -- \
-	    env CORNER=$$corner PART_VIEWS=$(TOP_VIEWS) $(TOP_LAYOUT) flow/binner/handoff_views.tcl || exit 1; \
-	done
+	$(call top_views,$(TOP),$(TOP_VIEWS))
 
-# Hand-off views of both levels at the base revision: GDS, LEF, Liberty at each corner,
-# netlist, extracted parasitics, and the constraints of each mode resolved at its period
-HANDOFF_PERIOD := 1149.4
-HANDOFF := $(BUILD)/handoff/870
-HANDOFF_SDC = env PERIOD=$(HANDOFF_PERIOD) THREADS=$(THREADS) $(PNR) flow/common/resolved_sdc.tcl
+# Upper bin, from the timing ECO of the base's routed databases
+ECO := $(BUILD)/eco
+ECO_PART := $(ECO)/bin_engine
+ECO_TOP := $(ECO)/binner
+ECO_VIEWS := $(ECO_PART)/abstract_routed
+ECO_INPUTS := $(foreach level,$(ECO_PART) $(ECO_TOP),$(foreach view,odb def v spef gds,$(level)/final.$(view))) \
+  $(ECO_VIEWS)/bin_engine.lef $(foreach corner,SS TT FF,$(ECO_VIEWS)/bin_engine_$(corner).lib)
+
+eco-inputs:
+	@missing=0; for file in $(ECO_INPUTS); do \
+	  [ -f $$file ] || { echo "handoff 900: missing $$file, which the timing ECO of the upper bin writes"; missing=1; }; \
+	done; \
+	[ -d eco ] || { echo "handoff 900: missing eco/, the timing ECO's scripts"; missing=1; }; \
+	[ $$missing = 0 ] || { echo "handoff 900: refused, the upper bin's inputs are not all built"; exit 1; }
+
+binner-eco-views: eco-inputs
+	$(call top_views,$(ECO_TOP),$(ECO_VIEWS))
+
+# Hand-off views of both levels for each revision: GDS, LEF, Liberty at each corner, netlist,
+# extracted parasitics, and the constraints of each mode resolved at the revision's period
+HANDOFF_SDC = env THREADS=$(VIEW_THREADS) $(VIEW_PNR) flow/common/resolved_sdc.tcl
 LEF_OUTLINE := --macro binner --size 476.936 421.32 --notch 130.0 361.32 \
   --covered M1 M2 M3 M4 M5 M6 M7 --free M8 M9 Pad
 
-handoff: bin_engine-gds bin_engine-views binner-gds binner-views
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/bin_engine $(HANDOFF)/binner
-	cp $(PART)/final.gds $(HANDOFF)/bin_engine/bin_engine.gds
-	cp $(PART)/final.v $(HANDOFF)/bin_engine/bin_engine.v
-	cp $(PART)/final.spef $(HANDOFF)/bin_engine/bin_engine.spef
-	cp $(TOP_VIEWS)/bin_engine.lef $(HANDOFF)/bin_engine/bin_engine.lef
-	for corner in SS TT FF; do cp $(TOP_VIEWS)/bin_engine_$$corner.lib $(HANDOFF)/bin_engine/; done
-	cp $(TOP)/final.gds $(HANDOFF)/binner/binner.gds
-	cp $(TOP)/final.v $(HANDOFF)/binner/binner.v
-	cp $(TOP)/final.spef $(HANDOFF)/binner/binner.spef
-	cp $(TOP)/views/binner.lef $(HANDOFF)/binner/binner.lef
-	for corner in SS TT FF; do cp $(TOP)/views/binner_$$corner.lib $(HANDOFF)/binner/; done
-	@python3 scripts/check_lef_outline.py $(HANDOFF)/binner/binner.lef $(LEF_OUTLINE)
+# Gather a revision: folder, period, partition build folder, partition views, top build folder, extras
+define gather_handoff
+	@rm -rf $(1)
+	@mkdir -p $(1)/bin_engine $(1)/binner
+	cp $(3)/final.gds $(1)/bin_engine/bin_engine.gds
+	cp $(3)/final.v $(1)/bin_engine/bin_engine.v
+	cp $(3)/final.spef $(1)/bin_engine/bin_engine.spef
+	cp $(4)/bin_engine.lef $(1)/bin_engine/bin_engine.lef
+	for corner in SS TT FF; do cp $(4)/bin_engine_$$corner.lib $(1)/bin_engine/; done
+	cp $(5)/final.gds $(1)/binner/binner.gds
+	cp $(5)/final.v $(1)/binner/binner.v
+	cp $(5)/final.spef $(1)/binner/binner.spef
+	cp $(5)/views/binner.lef $(1)/binner/binner.lef
+	for corner in SS TT FF; do cp $(5)/views/binner_$$corner.lib $(1)/binner/; done
+	$(if $(6),cp -r $(6) $(1)/)
+	@python3 scripts/check_lef_outline.py $(1)/binner/binner.lef $(LEF_OUTLINE)
 	@for mode in func shift; do \
-	  env STAGE_DB=$(PART)/final.odb MODE_SDC=constraints/bin_engine.$$mode.sdc \
-	    SDC_OUT=$(HANDOFF)/bin_engine/bin_engine_$$mode.sdc $(HANDOFF_SDC) > $(HANDOFF)/bin_engine_$$mode.sdc.log 2>&1 && \
-	  env STAGE_DB=$(TOP)/final.odb MODE_SDC=constraints/binner.$$mode.sdc PART_LEF=$(TOP_VIEWS)/bin_engine.lef \
-	    PART_LIB=$(TOP_VIEWS)/bin_engine_SS.lib SDC_OUT=$(HANDOFF)/binner/binner_$$mode.sdc \
-	    $(HANDOFF_SDC) > $(HANDOFF)/binner_$$mode.sdc.log 2>&1 || { echo "handoff: $$mode constraints failed"; exit 1; }; \
-	  grep -h "^sdc:" $(HANDOFF)/*_$$mode.sdc.log; \
+	  env PERIOD=$(2) STAGE_DB=$(3)/final.odb MODE_SDC=constraints/bin_engine.$$mode.sdc \
+	    SDC_OUT=$(1)/bin_engine/bin_engine_$$mode.sdc $(HANDOFF_SDC) > $(1)/bin_engine_$$mode.sdc.log 2>&1 && \
+	  env PERIOD=$(2) STAGE_DB=$(5)/final.odb MODE_SDC=constraints/binner.$$mode.sdc PART_LEF=$(4)/bin_engine.lef \
+	    PART_LIB=$(4)/bin_engine_SS.lib SDC_OUT=$(1)/binner/binner_$$mode.sdc \
+	    $(HANDOFF_SDC) > $(1)/binner_$$mode.sdc.log 2>&1 || { echo "handoff: $$mode constraints failed, see $(1)"; exit 1; }; \
+	  grep -h "^sdc:" $(1)/*_$$mode.sdc.log; \
 	done
-	@rm -f $(HANDOFF)/*.log
-	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $(HANDOFF)"; ls -R $(HANDOFF)
+	@rm -f $(1)/*.log
+	@cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $(1)"; ls -R $(1)
+endef
+
+handoff: handoff-870 handoff-900
+
+handoff-870: bin_engine-gds bin_engine-views binner-gds binner-views
+	$(call gather_handoff,$(BUILD)/handoff/870,1149.4,$(PART),$(TOP_VIEWS),$(TOP))
+
+handoff-900: eco-inputs binner-eco-views
+	$(call gather_handoff,$(BUILD)/handoff/900,1111.1,$(ECO_PART),$(ECO_VIEWS),$(ECO_TOP),eco)
 
 # Pictures of the routed levels
 .PHONY: bin_engine-routed-picture binner-routed-picture
