@@ -2,21 +2,50 @@ Integration notes
 =================
 
 The binner is delivered as one hardened block, ``binner``, in ASAP7. It is an L-shaped macro
-of about 470 x 431 um whose notch, about 130 x 371 um at the top right, is left for the
-projection unit. Inside it, eight instances of the hardened partition ``bin_engine`` stand
-around a central spine. You place and connect ``binner`` as a macro, and you see the partitions
-only in the top's netlist and layout. Two revisions share the netlist, floorplan,
-pins and clock tree: the base revision at 870 MHz and the upper bin at 900 MHz, which differs
-from the base only by timing ECO rounds. The targets, floorplan and pin edges are given in
-the *Binner plan*, and every port and register in *Ports and registers*.
+whose bounding box is 476.936 x 421.320 um, with a notch of 130.0 x 361.32 um at the top right
+that is left for the projection unit. Inside it, eight instances of the hardened partition
+``bin_engine`` stand around a central spine. You place and connect ``binner`` as a macro, and
+you see the partitions only in the top's netlist and layout. The targets, floorplan and pin
+edges are derived in the *Binner plan*, and every port and register is given in *Ports and
+registers*.
+
+Revisions
+---------
+
+Two revisions ship. The upper bin is made from the base's routed databases by timing ECO
+rounds, which may only resize cells, swap their threshold voltage and add buffers, on at most
+4% of the partition's instances and 6% of the top's. The two revisions therefore share the
+logic function, the floorplan, the outline, the pins and the clock tree, and differ in the
+netlist, the layout, the parasitics and the timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - ``clk_axi``
+     - Hand-off folder
+   * - Base
+     - 870 MHz (1,149.4 ps)
+     - 435 MHz (2,298.8 ps)
+     - ``build/handoff/870``
+   * - Upper bin
+     - 900 MHz (1,111.1 ps)
+     - 450 MHz (2,222.2 ps)
+     - ``build/handoff/900``
+
+Take every view of one revision from that revision's folder. A timing model, parasitics file
+or constraints file of one revision does not describe the other's netlist.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels under ``build/handoff/870/LEVEL/``, where
-LEVEL is ``binner`` or ``bin_engine``. The upper bin's views will follow under
-``build/handoff/900/`` with its ECO rounds. The ``bin_engine`` views are those that the top
-was built with, and you need them only to reproduce the top's own runs.
+``make handoff`` builds both folders, and ``make handoff-870`` builds the base alone. Until the
+upper bin's ECO outputs exist under ``build/eco``, ``make handoff-900`` stops and names each
+missing file. Each folder holds ``binner/`` and ``bin_engine/`` with the views below, and a
+file ``SHA256SUMS`` with the checksum of every file in the folder. The 900 folder also holds
+``eco/``, the scripts of the ECO rounds that made it. The ``bin_engine`` views are those that
+the top was built and timed with, and you need them only to reproduce the top's own runs.
 
 .. list-table::
    :header-rows: 1
@@ -26,13 +55,14 @@ was built with, and you need them only to reproduce the top's own runs.
      - Notes
    * - Layout
      - ``LEVEL.gds``
-     - the top's GDS has the partitions merged in; the SRAMs are their abstracts' empty cells
+     - the top's GDS has the partitions merged in, and the SRAMs are their abstracts' empty
+       cells
    * - Abstract
      - ``LEVEL.lef``
-     - outline, pins, and obstructions on M1 to M7 (M1 to M6 for a partition)
+     - the top's is the L described below, the partition's a rectangle blocked on M1 to M6
    * - Timing model
      - ``LEVEL_CORNER.lib``
-     - one per corner (SS, TT and FF), each written in a session with that corner alone
+     - one per corner, each written in a session with that corner alone
    * - Netlist
      - ``LEVEL.v``
      - the routed netlist, with scan chains
@@ -41,13 +71,112 @@ was built with, and you need them only to reproduce the top's own runs.
      - one extraction, because the kit has one set of RC rules for every corner
    * - Constraints
      - ``LEVEL_MODE.sdc``
-     - one per mode, ``func`` and ``shift``, resolved at the base revision's 1,149.4 ps
+     - one per mode, ``func`` and ``shift``, resolved at the revision's period
 
-A file ``SHA256SUMS`` lists every view with its checksum.
+.. list-table:: Corners of the timing models
+   :header-rows: 1
 
-The block uses M1 to M7 and lays its supply straps on M7. Connect the chip's grid to those
-straps from M8. The block's static IR-drop budget of 2% per rail is counted from its M7
-straps down.
+   * - Corner
+     - Supply
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V
+     - 25 C
+     - hold
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+The top's timing models of both revisions, and the base partition's, are written with the
+flow's 1,111 ps clock. The period does not enter their arcs, because the top's SS and FF
+models written again at 1,149.4 ps differ from them by less than 0.001 ps. Every model is
+written from constraints without driving cells, so that no driver's delay is counted into
+its arcs.
+
+The constraints give each port's delay against a register clock pin inside the block
+(``-reference_pin``). The port budgets below are therefore counted from the mean clock
+arrival at the block's registers, and not from the clock port.
+
+Outline and abstract
+--------------------
+
+The die is the polygon (0, 0), (476.936, 0), (476.936, 60), (346.936, 60), (346.936, 421.32),
+(0, 421.32), in um. The notch, x from 346.936 to 476.936 and y from 60 to 421.32, is 23.4% of
+the bounding box. The top's LEF gives:
+
+* ``SIZE 476.936 BY 421.32``, the bounding box;
+* the L as one ``POLYGON`` on the overlap layer ``OVERLAP``, in the macro's ``OBS``;
+* obstructions on M1 to M7 and on the device layers over the L alone, as two rectangles
+  each;
+* nothing over the notch on any layer, and nothing on M8 and above.
+
+Your technology LEF must define the overlap layer, ahead of the routing layers:
+
+.. code-block:: text
+
+   LAYER OVERLAP
+     TYPE OVERLAP ;
+   END OVERLAP
+
+The kit's technology LEF carries these lines commented out. Without that layer, OpenROAD drops
+the outline with a warning and sees a rectangular block with a free notch. With the layer
+defined, it reads the outline as the two overlap rectangles (0, 0) to (476.936, 60) and
+(0, 60) to (346.936, 421.32). If your overlap layer has another name, rename the one
+``LAYER OVERLAP`` statement in the macro's ``OBS``.
+
+``make handoff`` reads each revision's ``binner.lef`` back with ``scripts/check_lef_outline.py``
+and stops if the overlap shapes are missing or rectangular, if any shape covers the notch, if
+any of M1 to M7 leaves part of the L free, or if M8, M9 or Pad carry an obstruction.
+
+Pins
+----
+
+Every signal pin touches the die edge and reaches 0.168 um into the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position (um)
+     - Layer
+   * - ``rt_*``
+     - bottom, from the outer corner
+     - x 1.0 to 52.7
+     - M5
+   * - ``rc0_*``, ``rc2_*``, ``rc4_*``, ``rc6_*``
+     - left, at the foot of each partition row
+     - y 6.0 to 17.3, 109.6 to 120.9, 213.2 to 224.5, 316.8 to 328.1
+     - M4
+   * - ``rc1_*``, ``rc3_*``, ``rc5_*``, ``rc7_*``
+     - bottom, under the right column, port 7 outermost
+     - x 282.2 to 329.6
+     - M7
+   * - ``rst_core_n``, ``clk_core``, ``clk_axi``, ``rst_axi_n``
+     - bottom, at the spine base
+     - x 169.5, 173.5, 177.5, 181.5
+     - M5
+   * - ``sp_*``, ``gs_*``
+     - notch edge of the foot (y = 60)
+     - x 348.9 to 374.8, then 377.0 to 451.3
+     - M5
+   * - ``axi_*``
+     - right end of the foot
+     - y 4.0 to 45.1
+     - M4
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - top of the vertical arm
+     - x 96.1 to 250.3
+     - M5
+
+The render outputs of the right column are carried down on M7 over the partitions below, and
+each crossing gets a repeater in every row channel that it passes.
 
 Instantiation
 -------------
@@ -98,19 +227,74 @@ Clocks and resets
 
 ``clk_axi`` must come from a divide-by-two of ``clk_core``, with each rising edge aligned to a
 rising edge of ``clk_core`` at the block's pins. The block times every path between the two
-domains as synchronous, so the chip's tree must balance the two clock pins to the insertion
-delays in the block's timing model. In mode ``shift`` both pins carry the tester clock, in
-phase.
+domains as synchronous at one core period, so the chip's tree must balance the two clock pins
+to the insertion delays in the block's timing model. In mode ``shift`` both pins carry the
+5 ns tester clock, in phase.
 
 Both resets are active low and may be asserted and released at any time, because the block
-synchronizes them. Each must be held for at least its minimum length in *Ports and
-registers*. A reset of one domain alone leaves the other running, with the outcomes given
-there.
+synchronizes them. Hold ``rst_core_n`` low for at least 6 core cycles and ``rst_axi_n`` for at
+least 4 AXI cycles. A reset of one domain alone leaves the other running, with the outcomes
+given in *Ports and registers*.
 
 Render cores and their return path must be reset together with ``rst_core_n``, and held until
 no return word for a list sent before the reset can arrive. A return word from before the
 reset would be counted against a list of the new pass and can hang a partition. Drive the
 render cores' reset from the same source as ``rst_core_n``, and make it at least as long.
+
+Port budgets
+------------
+
+Each budget is the external delay at the port as a share of its clock's period, so the
+shares hold at both revisions. The block's constraints drive every input from a
+``BUFx2_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share of period
+     - Base
+     - Upper bin
+     - Load
+   * - ``gs_*``, ``sp_*``
+     - 40.05% of ``clk_core``
+     - 460 ps
+     - 445 ps
+     - 4 fF
+   * - ``rc<n>_*``, ``rt_*``
+     - 49.95% of ``clk_core``
+     - 574 ps
+     - 555 ps
+     - 10 fF
+   * - ``axi_*``
+     - 45% of ``clk_axi``
+     - 1,034 ps
+     - 1,000 ps
+     - 4 fF
+   * - ``scan_*`` in mode ``func``
+     - 40% of the chain's clock
+     - 460 ps, 920 ps on chains 76 to 78
+     - 444 ps, 889 ps on chains 76 to 78
+     - 4 fF
+   * - every port in mode ``shift``
+     - 40% of 5,000 ps
+     - 2,000 ps
+     - 2,000 ps
+     - as in ``func``
+
+The resets are held to one ``clk_core`` period of the mode from the clock edge, with no hold
+check at the pins.
+
+Supply
+------
+
+The block uses M1 to M7. Its supply pins ``VDD`` and ``VSS`` are vertical M7 straps, 0.544 um
+wide. Each rail has 44 straps on a 10.8 um pitch, the first ``VSS`` strap at x = 2.808 um and
+the first ``VDD`` strap at x = 3.608 um, and one more just inside the arm's notch edge (x =
+344.256 um for ``VDD`` and 345.088 um for ``VSS``, from y = 58.6 um up). Over the arm the straps
+run from y = 1.071 to 420.129 um, and in the foot under the notch up to y = 59.928 um.
+Connect the chip's grid to them from M8. The static IR-drop budget of 2% per rail is counted
+from these straps down, and is shared as 0.5% inside a partition and 1.5% in the top.
 
 Settings
 --------
@@ -131,12 +315,122 @@ zero, in which every Gaussian is dropped for depth, so set COMMIT before the fir
 a reset. An AXI reset returns COMMIT to 0 and clears the settings registers, so write them
 again before setting COMMIT.
 
+Base revision figures
+---------------------
+
+The base's figures come from the run record *First full pass to GDS and sign-off*, at
+1,149.4 ps. The
+SRAMs have typical-only timing and power views, so every figure that includes their timing or
+power is an estimate, and the top's own sign-off reads the partitions through their timing
+models. The last column says which figures are estimates and why. For the whole block, slack
+comes from flat timing of the hierarchy and IR drop is the sum of the two levels' runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+     - Whole block
+     - Estimate because
+   * - Setup slack, SS, ``func``
+     - +4.1 ps
+     - +12.9 ps
+     - +33.0 ps
+     - typical SRAM timing; the top reads the partition's models
+   * - Setup slack, SS, ``shift``
+     - +2,368.3 ps
+     - +2,026.2 ps
+     - +1,992.8 ps
+     - as above
+   * - Hold slack, worst corner (FF)
+     - +7.7 ps
+     - +11.7 ps
+     - +11.7 ps
+     - as above
+   * - Static IR drop, ``VDD``
+     - 0.396%
+     - 1.135%
+     - 1.531%
+     - SRAM power as assumed in the *Binner plan*
+   * - Static IR drop, ``VSS``
+     - 0.323%
+     - 1.359%
+     - 1.682%
+     - as above
+   * - Power, sustained workload at 870 MHz
+     - 38.9 mW
+     - 2.8 mW of own logic
+     - 313.9 mW
+     - typical SRAM power
+
+TNS is 0 at every corner and mode. Flat timing of the whole hierarchy puts the mean clock
+arrival at the registers at 429.6 ps for ``clk_core`` (55.5 ps of skew) and 427.4 ps for
+``clk_axi`` at SS, and 259.7 ps for ``clk_core`` at FF. These arrivals rest on the layout
+alone. IR drop is given as a share of 0.7 V.
+
+Upper bin figures
+-----------------
+
+.. list-table:: Upper bin at 900 MHz, to be filled from its sign-off (no figure measured yet)
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+     - Whole block
+     - Estimate because
+   * - Setup slack, SS, ``func``
+     - to be filled
+     - to be filled
+     - to be filled
+     - typical SRAM timing; the top reads the partition's models
+   * - Setup slack, SS, ``shift``
+     - to be filled
+     - to be filled
+     - to be filled
+     - as above
+   * - Hold slack, worst corner
+     - to be filled
+     - to be filled
+     - to be filled
+     - as above
+   * - Static IR drop, ``VDD``
+     - to be filled
+     - to be filled
+     - to be filled
+     - SRAM power as assumed in the *Binner plan*
+   * - Static IR drop, ``VSS``
+     - to be filled
+     - to be filled
+     - to be filled
+     - as above
+   * - Power, sustained workload at 900 MHz
+     - to be filled
+     - to be filled
+     - to be filled
+     - typical SRAM power
+   * - Instances touched by the ECO rounds
+     - to be filled (at most 4%)
+     - to be filled (at most 6%)
+     -
+     -
+   * - Mean clock arrival at the registers, SS and FF
+     -
+     -
+     - to be filled
+     -
+
 Status
 ------
 
 The base revision is built at both levels to GDS, with extracted parasitics and post-route
-timing models, and ``make handoff`` gathers them. The partition is signed off at 870 MHz. The
-top passes every check of its sign-off but the static IR drop, which waits on a fault of the
-sign-off command and is listed in the README, so the top is not yet signed off. The upper
-bin's views do not exist yet. The SRAM timing in every view rests on typical-only Liberty
-models and stays an estimate after sign-off.
+timing models, and ``make handoff-870`` gathers them. Its outline check passes. The partition
+is signed off at 870 MHz (SIGNOFF PASS). The top's last whole sign-off run read SIGNOFF OPEN,
+with every check passed but the static IR drop, which was then held to a top share of 0.6%.
+Its figures lie within the top's present 1.5% share of the specification's 2%, but no whole
+sign-off run of the top has been recorded since, so the top is not yet signed off.
+
+The upper bin's views have not been built. ``make handoff-900`` refuses until its ECO has
+written the databases, parasitics, GDS and partition views under ``build/eco``. Its views,
+its sign-off and the table above are still to come.
