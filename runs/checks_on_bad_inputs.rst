@@ -49,5 +49,29 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - Reset check, top RTL
      - ``sp_valid`` left out of the spill merge's reset
      - ``FATAL: RESET CHECK FAIL: 1 controls unknown after reset``
+   * - Outline of the top's LEF
+     - the top's abstract as the layout tool writes it, a rectangle blocked on every layer
+     - ``no OVERLAP shapes, so the macro reads as its rectangle``, a notch miss on each of the
+       20 layers and one on each of M8, M9 and Pad, ``FAIL ... 24 misses``
+   * - Outline of the top's LEF
+     - the overlap polygon replaced by the bounding box
+     - ``OVERLAP covers the whole bounding box, a rectangle`` and
+       ``OVERLAP covers 46971.600 um2 of the notch``
+   * - Outline of the top's LEF
+     - M3 blocked over the whole bounding box
+     - ``obstruction on M3 covers 46971.600 um2 of the notch``
+   * - Outline of the top's LEF
+     - the M7 obstruction left out
+     - ``obstruction on M7 covers 0.000 um2 of the L, expected 153971.076 um2``
+   * - Outline of the top's LEF
+     - ``gs_valid`` moved into the notch
+     - ``pin gs_valid has a shape on M5 inside the notch``
+   * - Outline of the top's LEF
+     - a LEF cut off in the pins; a missing LEF
+     - ``PIN rt_data[191] PORT has no END``; ``No such file or directory``
+   * - Upper bin's hand-off
+     - no ECO outputs under ``build/eco`` and no ``eco/``
+     - one ``handoff 900: missing ...`` line for each of the 14 files and for ``eco/``, then
+       ``handoff 900: refused, the upper bin's inputs are not all built`` and exit 1
 
 Not run on a bad input: the reset check of the partition netlist.
