@@ -353,6 +353,58 @@ if {[llength $unplaced] > 0} {
   error "ports without a pin: [lrange $unplaced 0 20]"
 }
 
+# Take out the rows of the side margins beside the partitions
+# Beside each partition the left margin and the strip between the right column and the notch
+# hold rows of about 3 um, which carry their two end caps and a tap and hardly a cell. Only
+# the left margin's rows near its render pins, which the port buffers need, are kept.
+set pin_reach [expr {round(10.0 * $dbu)}]
+set pin_spans {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMin] == 0} { lappend pin_spans [list [expr {[$box yMin] - $pin_reach}] [expr {[$box yMax] + $pin_reach}]] }
+  }
+}
+set left_margin [expr {round($left_x * $dbu)}]
+set right_margin [expr {round(($right_x + $part_w) * $dbu)}]
+set notch_edge [expr {round($arm_w * $dbu)}]
+set foot_top [expr {round($foot_h * $dbu)}]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict lappend row_cells [lindex [$inst getLocation] 1] [$inst getName]
+  }
+}
+set removed_rows 0
+set removed_cells 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set in_left [expr {[$box xMax] <= $left_margin}]
+  set in_right [expr {[$box xMin] >= $right_margin && [$box xMax] <= $notch_edge && [$box yMin] >= $foot_top}]
+  if {!$in_left && !$in_right} continue
+  if {$in_left} {
+    set near_pin 0
+    foreach span $pin_spans {
+      if {[$box yMax] > [lindex $span 0] && [$box yMin] < [lindex $span 1]} { set near_pin 1 }
+    }
+    if {$near_pin} continue
+  }
+  if {[dict exists $row_cells [$box yMin]]} {
+    foreach name [dict get $row_cells [$box yMin]] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        odb::dbInst_destroy $inst
+        incr removed_cells
+      }
+    }
+  }
+  odb::dbRow_destroy $row
+  incr removed_rows
+}
+puts "floorplan: $removed_rows margin rows taken out with their $removed_cells end caps and taps"
+
 source flow/binner/pdn.tcl
 
 write_db $build/2_floorplan.odb

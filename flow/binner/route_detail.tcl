@@ -67,6 +67,22 @@ global_route -end_incremental -guide_file $build/6_route.guide
 # Route in detail on M1 to M7
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/6_route.drc.rpt -verbose 1
 
+# Mend the hold ends that detailed routing moved past the margin, on extracted wires
+# A few scan hops between flops on different leaves lose up to 22 ps between the global
+# routes and the extracted wires, where the rest move by a few ps. Their buffers are routed
+# incrementally, and sign-off's extraction reads hold some 6 ps lower than this one.
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/6_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_route.spef
+}
+puts [format "routed: hold %.1f ps at SS, %.1f ps at FF" [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 {*}$::env(HOLD_REPAIR_OPTIONS)
+detailed_placement
+global_route -end_incremental -guide_file $build/6_route.guide
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/6_route.drc.rpt -verbose 1
+
 # Count the violations left, from the router's own report
 set violations 0
 set report [open $build/6_route.drc.rpt]
