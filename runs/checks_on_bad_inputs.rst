@@ -28,6 +28,15 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - Floorplan check, top
      - ``rc7_data[0]`` moved to the left edge
      - ``MISS binner pins rc7 59 of 60 placed, rc7_data[0] off``
+   * - Floorplan check, top, final layout
+     - the routed top of the earlier floorplan, whose 176 Gaussian and spill pins stand 0.1 um
+       inside the notch edge
+     - ``MISS binner pins on the die boundary 1022 of 1198 touch it, 176 off``, then
+       ``gs_data[0] 0.100 um from the die boundary`` and nine more by name, and
+       ``MISS binner pins gs sp 0 of 176 placed``
+   * - Floorplan check, top
+     - ``gs_valid`` moved 0.168 um up, into the notch, where it touches the edge from outside
+     - ``gs_valid M5 shape outside the die``
    * - Floorplan check, top
      - a truncated DEF; a missing render-path report
      - ``section COMPONENTS has no END``; ``cannot read ...``

@@ -257,8 +257,7 @@ class Def:
         for statement in found:
             name = statement[0]
             pin = {"net": None, "direction": None, "rects": [], "special": "SPECIAL" in statement}
-            layer = None
-            shape = None
+            shapes = []
             k = 1
             while k < len(statement):
                 word = statement[k]
@@ -272,14 +271,15 @@ class Def:
                     while statement[k] != "(":
                         k += 1
                     (a, b), k = points_after(statement, k, 2)
-                    shape = (layer, float(a[0]), float(a[1]), float(b[0]), float(b[1]))
+                    shapes.append((layer, float(a[0]), float(a[1]), float(b[0]), float(b[1])))
                     continue
-                elif word in ("PLACED", "FIXED", "COVER") and shape is not None:
+                elif word in ("PLACED", "FIXED", "COVER") and shapes:
                     x, y = float(statement[k + 2]), float(statement[k + 3])
-                    layer, x1, y1, x2, y2 = rotate_shape(shape, statement[k + 5])
-                    pin["rects"].append((layer, (x + x1) / self.units, (y + y1) / self.units,
-                                         (x + x2) / self.units, (y + y2) / self.units))
-                    shape = None
+                    for shape in shapes:
+                        layer, x1, y1, x2, y2 = rotate_shape(shape, statement[k + 5])
+                        pin["rects"].append((layer, (x + x1) / self.units, (y + y1) / self.units,
+                                             (x + x2) / self.units, (y + y2) / self.units))
+                    shapes = []
                 k += 1
             self.pins[name] = pin
         return end + 1
@@ -655,8 +655,8 @@ def check_chains(report, design, lef, level, chain_count, partitions=None):
                    scan_flops > 0 and sum(lengths) == scan_flops)
 
 
-# Pins on the notch edges stand 0.1 um inside it, clear of the notch's routing blockage
-EDGE_TOLERANCE = 0.11
+# Shapes lie on a 1 nm grid, so a shape that touches an edge is under half a step from it
+EDGE_TOLERANCE = 0.0005
 
 
 def edge_of(rect, die):
@@ -670,6 +670,66 @@ def edge_of(rect, die):
             if abs(x1 - ax) < EDGE_TOLERANCE or abs(x2 - ax) < EDGE_TOLERANCE:
                 return ("vertical", ax, (y1 + y2) / 2)
     return None
+
+
+def die_edges(die):
+    return list(zip(die, die[1:] + die[:1]))
+
+
+def inside_die(x, y, die):
+    # Count a point on an edge as inside, and cast a ray in +x for the rest. DEF outlines are
+    # rectilinear, so an edge's bounding box is the edge itself.
+    crossings = 0
+    for (ax, ay), (bx, by) in die_edges(die):
+        if min(ax, bx) - EDGE_TOLERANCE <= x <= max(ax, bx) + EDGE_TOLERANCE \
+                and min(ay, by) - EDGE_TOLERANCE <= y <= max(ay, by) + EDGE_TOLERANCE:
+            return True
+        if (ay > y) != (by > y) and x < ax + (y - ay) * (bx - ax) / (by - ay):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def boundary_distance(rect, die):
+    # Distance from a pin shape to the nearest edge of the die polygon
+    _, x1, y1, x2, y2 = rect
+    best = math.inf
+    for (ax, ay), (bx, by) in die_edges(die):
+        dx = max(0.0, min(ax, bx) - x2, x1 - max(ax, bx))
+        dy = max(0.0, min(ay, by) - y2, y1 - max(ay, by))
+        best = min(best, math.hypot(dx, dy))
+    return best
+
+
+def check_pin_boundary(report, design, level):
+    # Supply pins are the grid's straps, joined from above rather than at the edge, so only
+    # signal pins are held to the boundary. The die polygon's own edges count, notch edges too.
+    total = 0
+    off = []
+    for name, pin in design.pins.items():
+        if pin["special"] or pin["net"] in ("VDD", "VSS"):
+            continue
+        total += 1
+        if not pin["rects"]:
+            off.append((math.inf, name, "has no placed shape"))
+            continue
+        # Corners settle it for a rectangle or an L, whose rows and columns are each one run
+        outside = [r for r in pin["rects"]
+                   if not all(inside_die(x, y, design.die) for x in (r[1], r[3]) for y in (r[2], r[4]))]
+        if outside:
+            off.append((math.inf, name, f"{outside[0][0]} shape outside the die"))
+            continue
+        distance = min(boundary_distance(rect, design.die) for rect in pin["rects"])
+        if distance >= EDGE_TOLERANCE:
+            off.append((distance, name, f"{distance:.3f} um from the die boundary"))
+    corners = f"{len(design.die)}-corner die"
+    report.measure(f"{level} pins on the die boundary",
+                   f"{total - len(off)} of {total} touch it" + (f", {len(off)} off" if off else ""),
+                   f"every signal pin, {corners}", total > 0 and not off)
+    # List the farthest first, with pins outside the die or without a shape ahead of all
+    for _, name, reason in sorted(off, key=lambda item: (-item[0], item[1]))[:10]:
+        print(f"      {name:<44} {reason}", flush=True)
+    if len(off) > 10:
+        print(f"      and {len(off) - 10} more", flush=True)
 
 
 def check_top(args, report, lef):
@@ -836,6 +896,7 @@ def check_top(args, report, lef):
             groups[pattern][0] += 1
         elif len(groups[pattern]) < 4:
             groups[pattern].append(name)
+    check_pin_boundary(report, design, level)
     report.measure("binner ports in no pin group", str(len(stray)) + (f" ({', '.join(stray[:5])})" if stray else ""),
                    "0", not stray)
     for pattern, (good, total, text, *bad) in groups.items():
@@ -1004,6 +1065,7 @@ def check_partition(args, report, lef):
             ok = ok and distances[side] < 0.01 and rule[1](side, (x1 + x2) / 2, (y1 + y2) / 2)
         counts[rule[0]][0] += ok
     report.measure("bin_engine ports in no pin group", str(len(stray)), "0", not stray)
+    check_pin_boundary(report, design, level)
     for pattern, (good, total, text) in counts.items():
         report.measure(f"bin_engine pins {labels[pattern]}", f"{good} of {total} placed", text,
                        total > 0 and good == total)
