@@ -70,10 +70,15 @@ dict for {index inst} $partitions {
 
 # Keep the notch empty
 # The notch is outside the die polygon, but the router's grid covers the bounding box, so
-# every routing layer is also blocked there. The blockage starts 0.1 um into the notch to
-# keep spacing to the pins on its edge.
+# every routing layer is also blocked there. The pins on the notch edge touch it, so the
+# blockage stands back from the edge by the pin layer's spacing to a shape as wide as itself.
 set block [ord::get_db_block]
-set notch_gap 0.1
+set notch_layer M5
+set notch_gap [expr {[[[ord::get_db_tech] findLayer $notch_layer] getSpacing [expr {round($notch_w * $dbu)}] 0] / double($dbu)}]
+if {$notch_gap <= 0} {
+  error "no spacing rule for $notch_layer in the technology LEF"
+}
+puts "floorplan: notch blockage $notch_gap um off the notch edges, the $notch_layer spacing to a wide shape"
 set notch_box [lmap value [list [expr {$arm_w + $notch_gap}] [expr {$foot_h + $notch_gap}] $die_w $die_h] {
   expr {round($value * $dbu)}
 }]
@@ -118,7 +123,7 @@ proc pin_location {edge position} {
     top    { return [list $position [expr {$die_h - $inset}]] }
     left   { return [list $inset $position] }
     right  { return [list [expr {$die_w - $inset}] $position] }
-    notch  { return [list $position [expr {$foot_h - $inset - 0.1}]] }
+    notch  { return [list $position [expr {$foot_h - $inset}]] }
   }
   error "unknown edge $edge"
 }
@@ -190,8 +195,8 @@ foreach index {1 3 5 7} {
 }
 
 # Place Gaussian and spill pins on the notch edge
-place_group {sp_*} M5 notch [expr {$arm_w + 2.0}] 0.576
-place_group {gs_*} M5 notch [expr {$arm_w + 30.0}] 0.576
+place_group {sp_*} $notch_layer notch [expr {$arm_w + 2.0}] 0.576
+place_group {gs_*} $notch_layer notch [expr {$arm_w + 30.0}] 0.576
 
 # Place AXI pins on the end of the foot
 place_group {axi_*} M4 right 4.0 0.384
