@@ -195,6 +195,9 @@ foreach index {1 3 5 7} {
 }
 
 # Place Gaussian and spill pins on the notch edge
+# The router takes the notch itself for an obstruction, so each of these pins leaves it an
+# end-of-line and a short against the notch that no wire mends. The pins stay on the edge
+# anyway, because the projection unit abuts it, and the technology rules hold there.
 place_group {sp_*} $notch_layer notch [expr {$arm_w + 2.0}] 0.576
 place_group {gs_*} $notch_layer notch [expr {$arm_w + 30.0}] 0.576
 
