@@ -543,6 +543,43 @@ pays for the run through the top. ``rc_ready`` enters the top at a far pin and c
 it gets an input delay of 75% and may drive only the output buffer's head register and read
 pointer.
 
+The rc_ready path
+~~~~~~~~~~~~~~~~~
+
+``rc<n>_ready`` is the partition's worst setup path at sign-off. The render core takes 49.95%
+of the period to the top's port, the top 25.05% from its port to the partition's pin, and the
+partition the last 25%, from its pin through the input buffer and five gates to the output
+buffer's counters (``buffer.count``, ``buffer.rc_end``). At the base revision's sign-off, at
+the slow corner, the partition's part reads as follows.
+
+.. list-table:: rc_ready in the partition at the slow corner
+   :header-rows: 1
+
+   * - Item
+     - 870 MHz (1,149.4 ps)
+     - 900 MHz (1,111.1 ps)
+   * - Input delay, 75% of the period
+     - 862.0 ps
+     - 833.3 ps
+   * - Pin to register (buffer, hold buffer, five gates)
+     - 179.2 ps
+     - 179.2 ps
+   * - Capture clock 38.7 ps before the budget's reference register
+     - 38.7 ps
+     - 38.7 ps
+   * - Setup time and uncertainty
+     - 65.4 ps
+     - 65.4 ps
+   * - Slack
+     - +4.1 ps
+     - -5.5 ps
+
+The partition's 25% shrinks by 9.6 ps from 870 to 900 MHz, and the top's 25.05% by the same,
+which leaves the top's own stretch at about +3 ps from its +12.9 ps at 870 MHz. The five gates
+are low-Vt cells of small size, so a swap to SLVT and a size up on this path gains some 30 ps,
+more than the 5.5 ps that the upper bin asks. The ECO can therefore close the path by sizing
+and threshold voltage alone, and the design is not changed for it.
+
 E7 render path
 ~~~~~~~~~~~~~~
 

@@ -61,7 +61,7 @@ puts "clock tree: [llength $partition_clocks] partition clock pins held back for
 # Build both trees in low-Vt buffers
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 40 -max_slew 50 -apply_ndr none
+  -max_skew 25 -max_slew 50 -apply_ndr none
 
 # Read the constraints again, so the port budgets follow the built tree
 set ::clock_tree_built 1
@@ -174,11 +174,12 @@ while {$stage_count < 24} {
 }
 puts [format "clock tree: %d delay buffers between the partitions and the top" $stage_count]
 
-# Delay the AXI tree at its root until the paths between the two domains keep the same hold
-# slack in each direction. The AXI settings registers hang one buffer level below their byte
+# Delay the AXI tree at its root until the paths from the AXI domain into the core domain
+# meet hold by 10 ps. The AXI settings registers hang one buffer level below their byte
 # gates, and the core's copy of them three levels below its own gate. Balanced on the two
 # trees' mean arrivals, the copy was clocked about 40 ps after the settings at the fast
-# corner, and hold repair put some 6,600 buffers on those 1,024 paths.
+# corner, and hold repair put some 6,600 buffers on those 1,024 paths. The few dozen paths
+# the other way take the hold buffers instead.
 set axi_net [$block findNet clk_axi]
 lassign [[$block findBTerm clk_axi] getFirstPinLocation] found axi_x axi_y
 set stage_count 0
@@ -187,7 +188,7 @@ while {$stage_count < 24} {
   set into_axi [worst_crossing_hold clk_core clk_axi]
   puts [format "clock tree: hold from clk_axi into clk_core %.1f ps, from clk_core into clk_axi %.1f ps" \
     $into_core $into_axi]
-  if {$into_core >= $into_axi - 10} break
+  if {$into_core >= 10} break
   set axi_net [delay_stage $axi_net [net_loads $axi_net] axi_delay_$stage_count $axi_x [expr {$axi_y + 2 * $micron}]]
   detailed_placement
   estimate_parasitics -placement

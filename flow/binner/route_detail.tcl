@@ -19,10 +19,10 @@ foreach corner {SS FF} {
   puts [format "global route, corner %s: setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
-# Delay the AXI tree further until the clock domains' crossing keeps even hold slack on the
-# global routes. The clock wires come out slower here than on the placement's estimate, most
-# under the deep tree of the core's copy of the AXI settings, which moves that crossing by
-# about 20 ps at the fast corner.
+# Delay the AXI tree further until the paths into the core domain meet hold by 10 ps on the
+# global routes too. The clock wires come out slower here than on the placement's estimate,
+# most under the deep tree of the core's copy of the AXI settings, which moves that crossing
+# by about 20 to 40 ps at the fast corner.
 source flow/binner/clock_stages.tcl
 set micron [$block getDbUnitsPerMicron]
 set stage_count 0
@@ -35,7 +35,7 @@ for {set round 0} {$round < 8} {incr round} {
   set into_axi [worst_crossing_hold clk_core clk_axi]
   puts [format "global route: hold from clk_axi into clk_core %.1f ps, from clk_core into clk_axi %.1f ps" \
     $into_core $into_axi]
-  if {$into_core >= $into_axi - 10} break
+  if {$into_core >= 10} break
   global_route -start_incremental
   set axi_net [delay_stage $axi_net [net_loads $axi_net] axi_delay_$stage_count $axi_x [expr {$axi_y + 2 * $micron}]]
   detailed_placement
@@ -77,10 +77,30 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/6_route.spef
 }
 puts [format "routed: hold %.1f ps at SS, %.1f ps at FF" [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 {*}$::env(HOLD_REPAIR_OPTIONS)
+repair_timing -hold -hold_margin 16 {*}$::env(HOLD_REPAIR_OPTIONS)
+
+# Legalize the new and resized cells alone, so that the rest keep their places
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters [$inst getName]]} continue
+  if {[dict get $masters [$inst getName]] ne [$inst getMaster]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental -guide_file $build/6_route.guide
+
+# Route every net again in detail from the guides. Routed around the old wires, the new
+# buffers' pins met other nets' wires on M1, and some 2,500 violations stayed.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/6_route.drc.rpt -verbose 1
 
 # Count the violations left, from the router's own report
