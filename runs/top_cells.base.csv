@@ -14,7 +14,9 @@ clock tree,delay stages,19
 hold buffers,scan hop between top flops,2949
 hold buffers,scan port (scan_in),1
 hold buffers,functional: AXI slices to settings copy,6710
-hold buffers,functional: other,2335
+hold buffers,functional: other,633
+hold buffers,port input to a top register,1644
+hold buffers,partition output to a top register,58
 hold buffers,port: render ports,444
 hold buffers,port: scan,12
 hold buffers,partition pin: scan,5

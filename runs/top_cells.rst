@@ -1,14 +1,12 @@
 Cells of the routed top
 =======================
 
-The routed top has 61,078 cells by the flow's count, against 20,757 in its synthesized netlist.
-This record counts them by class with ``scripts/cell_census.py`` (``make cell-census``). The
-base column is the layout of run 7b, as the flow builds it at commit c6ce213: the top's
-``final.def`` that sign-off read into ``layout/final.def``, with ``build/binner/synth.v`` as the
-synthesized netlist. The script reads the DEF's components, ports and net connections, and the
-pin directions from the cell LEFs and the partition's routed abstract. It took 13 s on one
-thread. The ``after`` column is left for a later layout, which you fill with the same target
-(see `Running it`_).
+The first full pass routed the top with 61,078 cells by the flow's count, against 20,757 in
+its synthesized netlist. This record counts them by class with ``scripts/cell_census.py``
+(``make cell-census``), finds the cause of each large class, and gives the count after the
+fixes. The base column is the layout of run 7b at commit c6ce213. The after column is run 8,
+the top laid out by the flow of commit 9abdc39 on the same partition (the partition's stages
+did not change), and the final base run of ``make signoff`` rebuilds the same layout.
 
 Counts
 ------
@@ -17,364 +15,228 @@ Counts
    :header-rows: 1
 
    * - Class
-     - Base (c6ce213, run 7b)
-     - After
-   * - **Partitions** (``bin_engine``)
-     - 8
+     - Base (run 7b)
+     - After (run 8)
+   * - **Partitions**
      -
+     -
+   * - bin_engine
+     - 8
+     - 8
    * - **Synthesized**
      -
      -
    * - logic
      - 12,345
-     -
+     - 11,864
    * - scan flops
      - 8,148
-     -
-   * - flops without scan (reset synchronizers)
+     - 8,148
+   * - flops without scan
      - 2
-     -
+     - 2
    * - clock gates
      - 229
-     -
+     - 229
    * - **Added by the layout**
      -
      -
    * - logic remapped by timing repair
      - 25
-     -
+     - 88
    * - tie cells
      - 31
-     -
+     - 31
    * - **Clock tree**
      -
      -
    * - leaf buffers
      - 253
-     -
+     - 567
    * - root and branch buffers
      - 287
-     -
+     - 309
    * - partition trunk
      - 13
-     -
+     - 13
    * - delay stages
      - 19
-     -
-   * - **Hold buffers**, by endpoint
+     - 23
+   * - **Hold buffers**
      -
      -
    * - scan hop between top flops
      - 2,949
-     -
-   * - scan port (``scan_in``)
+     - 192
+   * - scan port (scan_in)
      - 1
-     -
+     - 4
    * - functional, AXI slices to settings copy
      - 6,710
-     -
+     - 0
    * - functional, other
-     - 2,335
-     -
+     - 633
+     - 318
+   * - port input to a top register
+     - 1,644
+     - 1,888
+   * - partition output to a top register
+     - 58
+     - 0
    * - port, render ports
      - 444
-     -
-   * - port, scan (``scan_out``)
+     - 0
+   * - port, scan
      - 12
-     -
-   * - partition pin, scan (``scan_in``)
+     - 0
+   * - partition pin, scan
      - 5
-     -
+     - 0
    * - other, mixed endpoints
      - 1
-     -
-   * - **Repeaters**, by net group
+     - 0
+   * - **Repeaters**
      -
      -
    * - return stream
      - 4,361
-     -
+     - 1,886
    * - broadcast
      - 962
-     -
+     - 357
    * - render ports
      - 358
-     -
+     - 0
    * - spill
      - 2,373
-     -
+     - 649
    * - scan
      - 1,435
-     -
+     - 477
    * - AXI
      - 1,161
-     -
+     - 326
    * - configuration and status
      - 1,937
-     -
+     - 603
    * - other, Gaussian input and quantizer
      - 2,319
-     -
+     - 611
    * - other, resets
      - 53
-     -
+     - 36
+   * - other, return stream and scan
+     - 0
+     - 5
    * - **Fixed repeaters**
      -
      -
    * - render ports
      - 360
-     -
+     - 360
    * - scan ports
      - 192
-     -
+     - 192
    * - **Port buffers**
      -
      -
    * - input
      - 424
-     -
+     - 466
    * - output
      - 413
-     -
+     - 414
    * - **Physical only**
      -
      -
    * - row ends
      - 8,896
-     -
+     - 4,194
    * - taps
      - 2,025
+     - 2,025
+   * - **Total**
      -
-   * - **Total**, fillers left out
+     -
+   * - cells, fillers left out
      - 61,086
-     -
+     - 36,285
    * - without the partitions (the flow's count)
      - 61,078
+     - 36,277
+   * - **Left out**
      -
-   * - fillers, left out
+     -
+   * - filler cells
      - 800,200
-     -
+     - 800,963
 
-The classes add up to the DEF's 861,286 components less its fillers, and the count without the
-partitions equals the final stage's figures line, ``figures: stage final cells 61078``. The flow
-counts every instance but the partitions before it places the fillers, so it leaves out both,
-and this layout has no decap cells. The base table is also kept as ``runs/top_cells.base.csv``,
-which the script wrote.
+Hold buffers fall from 12,457 to 2,402 and the whole top from 61,078 to 36,277. The aim was
+under 2,000 hold buffers and about 35,000 cells. The remaining gap is explained below.
 
-Where the cells come from
--------------------------
+Hold buffers
+------------
 
-The synthesized cells are 20,724 of the 20,757 in the netlist. Six synthesized buffers and 27
-synthesized gates are no longer in the layout, and timing repair added 25 gates named
-``remap``. The scan swap after the floorplan turned every flop into a scan flop except one in
-each reset synchronizer. Of the 31 tie cells, 23 drive the partitions' ``part_id`` pins and 8
-drive inputs of the quantizer's ``s6_overflow_mask`` flops, each cell a single pin.
+The AXI settings copy. 6,710 buffers sat on the 1,024 paths from the AXI setting slices
+(``u_axi_regs.g_slice[*].u_start`` and ``u_scale``) into the quantizer's copy
+(``u_quantizer.u_copy.start`` and ``scale``), which launch on ``clk_axi`` and capture on
+``clk_core``. The clock tree stage delayed the AXI tree until its mean arrival equalled the
+core tree's. The slices hang one buffer level below their byte gates, and the copy three levels
+below its own gate, so the copy was clocked about 40 ps after the slices at the fast corner. The
+tree stage now delays the AXI tree until the paths into the core domain meet hold by 10 ps, and
+the route stage does the same again on the global routes. The 45 paths the other way (status
+reads into the AXI read data) take a few buffers instead. No hold buffer is left on the copy.
 
-The physical-only cells are one row-end cell at each end of the 4,448 rows, which the L-shaped
-die and the partitions cut into short segments, and taps every 25 um. They are 18% of the
-flow's count.
+Scan hops. The top's stitch ran back and forth along 10 um bands of the whole L, so one hop could
+join a flop under one clock leaf to one under another, in another region, and 2,949 buffers
+sat on 2,652 hops. Each chain now keeps to one clock domain and one region (the foot, or the
+spine with the channels and margins that open onto it), with the same 15 chain ports, and the
+chains are stitched again after the clock tree, leaf by leaf, so consecutive flops share a leaf
+buffer. The core chains hold 564 to 609 flops, the AXI chains 405. 192 buffers are left on
+174 hops, where a chain passes from one leaf to the next.
 
-The layout adds 12,457 hold buffers, second only to the repeaters. More than half of them,
-6,710, sit on the paths from the AXI setting slices (``u_axi_regs.g_slice[*].u_start`` and
-``u_scale``) into the quantizer's copy (``u_quantizer.u_copy.start`` and ``scale``). These paths
-launch on ``clk_axi`` and capture on ``clk_core``. There is one chain on each of the 1,024 copy
-bits (16 slices of 32 start and 32 scale bits), 6.6 buffers long on average. The scan hops come
-next, 2,949 buffers in 2,652 chains, each on the scan input of a top flop fed by another top
-flop's output. Of the 2,335 other functional ones, the script puts their endpoints in these
-units:
+Estimates that moved. Hold was repaired at the clock tree stage with a 15 ps margin and again
+after global route. Between the two, the fast corner's clock arrivals rose by 23 ps at the
+median and by 2 to 41 ps from the 10th to the 90th percentile (run on the base database), so
+1,595 ends lost their margin. The placement's estimate prices clock wires on M5 at their Steiner
+length, while the global routes detour and change layers, and the deep trees behind clock gates
+move most. Hold is now repaired once, on the global routes, with a 12 ps margin, and padding
+goes only to ends that miss it. After detailed routing a few scan hops between leaves had lost
+up to 22 ps, so the route stage extracts the wires, repairs those ends to 16 ps and routes
+every net again from its guides. That took 133 buffers in run 8.
 
-.. list-table:: Hold buffers, functional, other
-   :header-rows: 1
+What stays. 1,888 buffers sit on 392 paths from input ports to the registers that take them,
+mostly ``rt_data`` into the return ingress's corner register and ``gs_data`` into the input skid.
+Their budgets have a minimum input delay of 0 at the registers' mean clock arrival, and these
+registers sit behind their own clock gates, some 40 ps after the mean at the fast corner. This
+is above the aim. Fixing it would need a clock tree that treats these gated port registers
+differently, and that was not tried.
 
-   * - Endpoint unit
-     - Buffers
-   * - ``u_return_ingress``
-     - 982
-   * - ``u_input_skid``
-     - 645
-   * - ``u_quantizer.u_copy`` (far, window and threshold)
-     - 333
-   * - gates of the synthesized logic
-     - 178
-   * - ``u_axi_regs``
-     - 122
-   * - ``u_spill_merge``
-     - 58
-   * - ``u_quantizer``, ``u_core_access``, ``u_broadcast``
-     - 17
+Repeaters and physical cells
+----------------------------
 
-The copy's far, window and threshold registers are not in the slice line, because their fan-in
-also holds the core reset. The 444 buffers at the render ports are on the paths from the
-partitions' ``rc_*`` pins to the ``rc<n>_*`` ports. The one mixed chain
-(``hold19565``) follows ``u_quantizer.s3_slice[1]`` to a gate and to the next flop's scan input.
+The layout tool's repair also buffers nets that run into or over a hardened block, for edges
+that no limit asks for. At global route it put a buffer on each of 8,027 such nets. The top's
+floorplan now turns those cures off through the layout tool's settings in ``tools/``, and the
+route stage's repair adds a handful of buffers.
 
-The 14,959 repeaters are 8,508 ``load_slew``, 6,408 ``rebuffer``, 40 ``max_length`` and 3
-``wire`` buffers, and no ``split``. The return stream has the most, on the 268-bit return data
-that the return ingress sends to every partition. The spill group follows, on the partitions'
-spill data into the spill merge. About two thirds of the 1,435 scan repeaters are the ``scan_en``
-tree that the clock-tree stage builds, and the rest sit on the ``scan_in`` ports and on scan
-hops. The 2,319 in
-'other, Gaussian input and quantizer' belong to the input skid and the depth quantizer, which
-have no group of their own, and the 53 in 'other, resets' to the reset synchronizers' fan-out.
+The per-partition staging was checked by query in run 8. It showed that the return word
+(``u_return_ingress.part_data``, 267 bits) and the broadcast word
+(``u_broadcast_spine.part_data``, 51 bits) are each one register in the RTL, and each bit drives
+the same pin of all eight partitions. So no placement can put them beside every partition's
+pins. From the register to the partitions' ``rt_data`` pins the distance is 112 um at the
+median and 509 um at most, and ``bc_data`` 92 and 349 um. Their nets run the length of the
+spine, and their 2,243 repeaters stay. The valid and credit bits of each partition, which have
+a register per partition, stand 15 to 50 um from their pins. The spill, configuration and
+quantizer groups are mostly ``rebuffer`` cells of setup repair on the quantizer's and spill
+merge's long nets.
 
-.. list-table:: Repeaters by kind
-   :header-rows: 1
-
-   * - Net group
-     - ``load_slew``
-     - ``rebuffer``
-     - ``max_length``
-     - ``wire``
-   * - return stream
-     - 2,492
-     - 1,862
-     - 7
-     - 0
-   * - broadcast
-     - 516
-     - 443
-     - 3
-     - 0
-   * - render ports
-     - 6
-     - 352
-     - 0
-     - 0
-   * - spill
-     - 1,028
-     - 1,339
-     - 6
-     - 0
-   * - scan
-     - 1,378
-     - 57
-     - 0
-     - 0
-   * - AXI
-     - 549
-     - 609
-     - 3
-     - 0
-   * - configuration and status
-     - 1,177
-     - 756
-     - 4
-     - 0
-   * - other, Gaussian input and quantizer
-     - 1,335
-     - 965
-     - 16
-     - 3
-   * - other, resets
-     - 27
-     - 25
-     - 1
-     - 0
-
-The clock tree has 572 buffers. The root and branch buffers include one BUFx16f at the output
-of each of the 229 clock gates. The 13 trunk buffers reach the partitions' clock pins, and the
-19 delay stages are the 9 at the root of the top's ``clk_core`` tree and the 10 at the
-``clk_axi`` root.
-
-The clock-tree stage puts a port buffer on each port that has no buffer yet, and leaves out the
-clocks, the test controls and the ports with fixed repeaters. The fixed repeaters are the
-floorplan's, one in each row channel that a render or scan wire crosses.
-
-How the cells are classed
--------------------------
-
-A cell whose name is in the synthesized netlist is synthesized, and its master's pins tell a
-scan flop (``SI``), another flop (``CLK``) and a clock gate (``GCLK``) from logic. The cells that
-the layout adds are known by their names:
-
-.. list-table:: Names of added cells
-   :header-rows: 1
-
-   * - Class
-     - Names
-   * - hold buffers
-     - ``hold<N>``
-   * - repeaters
-     - ``load_slew<N>``, ``rebuffer<N>``, ``max_length<N>``, ``split<N>``, ``wire<N>``
-   * - fixed repeaters
-     - ``repeater_rc<n>_*``, ``repeater_scan_*``
-   * - port buffers
-     - ``input<N>``, ``output<N>``
-   * - clock tree
-     - ``clkbuf_leaf_*``, ``clkbuf_trunk_*``, ``clkbuf_*_delay_*``, and the other ``clkbuf_*``
-   * - remapped logic
-     - ``remap<N>``
-   * - physical only
-     - ``TAP_*``, ``PHY_EDGE_*``
-
-Tie cells are known by their master. Any other added cell goes to 'other cells', which the
-script prints with example names.
-
-A hold buffer is classed by the pins that it reaches downstream through the buffers that the
-layout added. A scan input fed from another top flop's output is a scan hop, and one fed from a
-``scan_in`` port is a scan port. Any other flop pin or a gate is a functional endpoint. It counts
-as 'AXI slices to settings copy' when the flop is a start or scale register of the copy and every
-register in its fan-in cone is a slice register. A port or a partition pin is named with its
-net group. A buffer whose endpoints differ in kind is counted as mixed.
-
-A repeater is classed by the signal that it repeats: its real driver, found upstream through the
-added buffers, and its own loads downstream. The first of these rules that applies decides:
-
-#. A port or partition pin at either end gives its group, by the table below.
-#. Loads that are all scan inputs make it a scan repeater.
-#. A driving register gives its unit's group.
-#. Loads in the units of one group give that group.
-#. The synthesized logic is flat, so for a gate the cone is followed through unnamed logic,
-   downstream and then upstream, to the registers, ports and partition pins of a single group.
-
-.. list-table:: Net groups
-   :header-rows: 1
-
-   * - Group
-     - Ports
-     - Partition pins
-     - Units
-   * - return stream
-     - ``rt_*``
-     - ``rt_*``
-     - ``u_return_ingress``
-   * - broadcast
-     -
-     - ``bc_*``
-     - ``u_broadcast``, ``u_broadcast_spine``
-   * - render ports
-     - ``rc<n>_*``
-     - ``rc_*``
-     -
-   * - spill
-     - ``sp_*``
-     - ``sp_*``
-     - ``u_spill_merge``
-   * - scan
-     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     -
-   * - AXI
-     - ``axi_*``
-     -
-     - ``u_axi_regs``
-   * - configuration and status
-     -
-     - ``cfg_*``, ``st_*``, ``tr_*``, ``part_id``
-     - ``u_quantizer.u_copy``, ``u_counters``, ``u_core_access``
-   * - other, Gaussian input and quantizer
-     - ``gs_*``
-     -
-     - ``u_input_skid``, ``u_quantizer``
-   * - other, resets
-     - ``rst_*``
-     - ``rst_n``
-     - ``u_core_reset``, ``u_axi_reset``
-
-A repeater that fits no group, or more than one, is printed on an 'other' line of its own. On
-the base layout 8,022 repeaters were decided by a port or partition pin, 303 by scan inputs,
-2,096 by their driving register, 2,229 by their loads, and 2,309 by the logic cones, and none
-was left undecided.
+The physical-only cells were 18% of the count. Beside each partition, the left margin and the
+strip between the right column and the notch held rows of about 3 um, each with its two row
+ends and a tap and hardly a cell. The floorplan now takes out 2,351 of these rows with their
+4,702 cells. The left margin keeps its rows within 10 um of its render pins, for the port
+buffers. The remaining 4,194 row ends and 2,025 taps are above the 35,000 aim's share. They
+come from the L's rows being cut by the partitions into the spine, channel and foot segments.
 
 Running it
 ----------
@@ -402,5 +264,5 @@ Not checked
 The net group of a repeater on flat logic is the first group that the rules give, not a
 proof of where the signal belongs. A gate whose loads lie in one unit is put in that unit's
 group, for example, even when its inputs come from another. The partitions count as one cell
-each, and their own cells are not counted here. The layout after the timing ECO was not
-counted.
+each, and their own cells are not counted here. The layout after the timing ECO is counted in
+its own record.

@@ -59,7 +59,7 @@ ROW_ORDER = [
     "logic remapped by timing repair", "tie cells",
     "leaf buffers", "root and branch buffers", "partition trunk", "delay stages",
     "scan hop between top flops", "scan port (scan_in)", "functional: AXI slices to settings copy",
-    "functional: other",
+    "functional: other", "port input to a top register", "partition output to a top register",
 ] + GROUP_ORDER
 
 
@@ -481,6 +481,12 @@ class Census:
         name = unescape(unit)
         if SETTINGS_COPY.match(name) and self.starts_in_slices(end):
             return "functional: AXI slices to settings copy"
+        starts = self.start_points(end)
+        if starts and all(start.startswith("PIN ") for start in starts):
+            return "port input to a top register"
+        if starts and all(self.netlist.is_partition(start) for start in starts if not start.startswith("PIN ")) \
+                and not all(start.startswith("PIN ") for start in starts):
+            return "partition output to a top register"
         return "functional: other"
 
     def starts_in_slices(self, end):
