@@ -17,7 +17,7 @@ LEVEL_CELL_LEFS := $(LEVEL_LEF_DIR)/asap7_tech_1x_201209.lef $(LEVEL_LEF_DIR)/as
   $(LEVEL_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEVEL_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 LEVEL_PART_LEF ?= build/bin_engine/abstract_routed/bin_engine.lef
 
-SIGNOFF_STEPS := bin_engine-backend signoff-bin_engine binner-backend signoff-binner dft dft-final flat-timing level-checks ir-sum
+SIGNOFF_STEPS := bin_engine-backend signoff-bin_engine binner-backend signoff-binner dft dft-final flat-timing level-checks ir-sum cell-census
 
 .PHONY: signoff signoff-bin_engine signoff-binner flat-timing level-checks cell-census ir-sum
 
@@ -68,7 +68,7 @@ level-checks:
 # stage log whose final cell count must agree.
 CENSUS_SYNTH ?= build/binner/synth.v
 CENSUS_BEFORE ?= runs/top_cells.base.csv
-CENSUS_LOG ?=
+CENSUS_LOG ?= build/binner/final.log
 
 cell-census:
 	@mkdir -p $(OWN)

@@ -211,6 +211,26 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 0
      -
      - :doc:`first_full_pass`
+   * - 8
+     - binner
+     - clock tree
+     - -110.8
+     - -124.1
+     - -60.3 (before repair)
+     -
+     - not run
+     - 122,516.9
+     - :doc:`top_cells`
+   * - 8
+     - binner
+     - routed
+     - +12.6
+     - 0
+     - +8.4
+     - 2 edges at global route
+     - 352 (notch pins)
+     - 122,738.6
+     - :doc:`top_cells`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.
