@@ -10,8 +10,8 @@ the plan and of *Ports and registers*.
 Rows 1 to 7 keep the severity that the review gave them. Of the later rows, a fault that loses
 or corrupts data is rated high and any other fault medium. The last column names the
 testbench run (``test=NAME``) or the layout run that covers the row. Every testbench run named
-here passes in both simulators, and the layout runs are recorded in ``runs/`` (run 2 for row 7,
-runs 3 and 5 for row 6).
+here passes in both simulators and in the bench check of the final base run (run 9), and the
+layout runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +78,9 @@ runs 3 and 5 for row 6).
      - medium
      - The spill merge and the overflow counters sit at the spine base, so about 150 nets
        cross.
-     - Global-route congestion of the bottom channel at the top placements (109 to 138 nets
-       cross it, at 18.8% density in run 5), and the floorplan check of channel widths
+     - Global route of the top placement of run 8, which the final base run (run 9) rebuilds: no
+       gcell over capacity, 239 nets across the bottom channel under partition 1. The
+       floorplan check of channel widths in the same run
    * - 7
      - In line with the bank row, the table leaves about 18 um of the 150 um row for margins,
        pair gaps and its pin side. Its 521 pins on one 46.8 um edge need 10.7 um of vertical
@@ -87,8 +88,9 @@ runs 3 and 5 for row 6).
      - medium
      - The table stands apart from the bank row at the spine end, with its pin edge facing
        the return logic across at least 15 um of logic.
-     - Global route of the partition placements (run 2E and run 5: no overflow at the
-       table's pin edge), and the floorplan check of keep-outs and macro orientation
+     - Global and detailed route of the partition in the final base run (run 9), with no
+       overflow at the table's pin edge and no router violation, and the floorplan check of
+       keep-outs and macro orientation in the same run
    * - 8
      - The two 8-entry output buffers, used in turn per list, hold only two lists in flight.
        With 5 cycles from decision to port, one-entry lists leave at about 2 per 6 cycles
@@ -132,7 +134,7 @@ runs 3 and 5 for row 6).
      - Synchronizers of plain flops, with assertion and release both synchronous, and their
        latency counted in the minimum reset length.
      - ``test=reset_axi``, and the clock-domain crossing check of sign-off on the final
-       netlists of run 7b, which passed at both levels
+       netlists of run 9 at both levels
    * - 14
      - A pass could start with half-written slice settings, and a new threshold acted one
        pass early.

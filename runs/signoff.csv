@@ -17,16 +17,16 @@ bin_engine,wire_length_um,159265
 binner,bench_cycles,10416
 binner,bench_drain_per_kcycle,1000
 binner,bench_intake_per_kcycle,1000
-binner,cell_area_um2,6950.29
+binner,cell_area_um2,5209.48
 binner,core_area_um2,198947
 binner,die_area_um2,200943
 binner,excepted_endpoints,8
 binner,exceptions,6
-binner,hold_slack_ns,0.011657
+binner,hold_slack_ns,0.007417
 binner,max_delays_ns,6.1494
 binner,period_ns,1.1494
-binner,power_mw,313.934
-binner,setup_slack_ns,0.012898
+binner,power_mw,313.962
+binner,setup_slack_ns,0.024198
 binner,synth_cells,20757
 binner,timed_endpoints,39705
-binner,wire_length_um,602126
+binner,wire_length_um,598339
