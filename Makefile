@@ -147,3 +147,4 @@ ci:
 -include flow/backend.mk
 -include flow/dft.mk
 -include flow/signoff.mk
+include eco/eco.mk

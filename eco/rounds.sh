@@ -1,0 +1,90 @@
+#!/bin/sh
+# ECO rounds of one level
+
+# Take the level's settings from the caller
+: "${LEVEL:?}" "${BASE_DB:?}" "${BASE_SPEF:?}" "${BASE_DEF:?}" "${OUT:?}" "${PNR_COMMAND:?}" "${STAGE:?}"
+: "${EQUIV_ECO:?}" "${PERIOD:?}" "${SDC:?}" "${SDC_FILES:?}" "${CELL_LEFS:?}" "${TOUCH_LIMIT:?}"
+ROUNDS=${ROUNDS:-4}
+SETUP_TARGET=${SETUP_TARGET:-8}
+HOLD_TARGET=${HOLD_TARGET:-3}
+STA_INPUTS="eco/sta.tcl eco/libraries.tcl flow/common/libraries.tcl $SDC_FILES $LEVEL_INPUTS"
+ROUND_INPUTS="eco/round.tcl eco/libraries.tcl flow/common/libraries.tcl $SDC_FILES $LEVEL_INPUTS"
+mkdir -p "$OUT"
+
+# Time a round's database at each corner, one session a corner
+time_round() {
+  for corner in SS TT FF; do
+    mkdir -p "$OUT/round$1/sta/$corner"
+    $STAGE "$OUT/round$1/sta/$corner" "$OUT/round$1/sta/$corner/summary.txt" -- $STA_INPUTS "$2" "$3" -- \
+      env CORNER=$corner STA_OUT="$OUT/round$1/sta/$corner" ECO_DB="$2" ECO_SPEF="$3" PERIOD="$PERIOD" SDC="$SDC" \
+      SETUP_MARGIN=30 HOLD_MARGIN=25 $PNR_COMMAND eco/sta.tcl || exit 1
+    grep -h "^sta" "$OUT/round$1/sta/$corner.log"
+  done
+}
+
+# Report whether a round meets setup at SS and hold at every corner
+timing_met() {
+  awk '$4 < 0 && $2 == "SS" { bad = 1 } $8 < 0 { bad = 1 } END { exit bad }' \
+    "$OUT/round$1/sta/SS/summary.txt" "$OUT/round$1/sta/TT/summary.txt" "$OUT/round$1/sta/FF/summary.txt"
+}
+
+# Write the frozen netlist, which every round is proved against
+$STAGE "$OUT/base_netlist" "$OUT/base.v" -- eco/netlist.tcl "$BASE_DB" -- \
+  env ECO_DB="$BASE_DB" NETLIST_OUT="$OUT/base.v" $PNR_COMMAND eco/netlist.tcl || exit 1
+
+# Time the frozen base as round 0
+echo "eco $LEVEL: round 0, the frozen base"
+time_round 0 "$BASE_DB" "$BASE_SPEF"
+last=0
+db=$BASE_DB
+round=1
+while [ $round -le "$ROUNDS" ]; do
+  dir=$OUT/round$round
+  previous=$OUT/round$((round - 1))
+  mkdir -p "$dir"
+
+  # Choose the changes from the last round's reports
+  python3 eco/pick.py --setup "$previous/sta/SS/setup.rpt" --hold "$previous/sta/SS/hold.rpt" \
+    --hold "$previous/sta/TT/hold.rpt" --hold "$previous/sta/FF/hold.rpt" \
+    $(for lef in $CELL_LEFS; do printf -- '--lef %s ' "$lef"; done) \
+    --setup-target "$SETUP_TARGET" --hold-target "$HOLD_TARGET" --out "$dir/edits.txt" || exit 1
+  if [ ! -s "$dir/edits.txt" ]; then
+    rm -rf "$dir"
+    break
+  fi
+
+  # Apply them, route, fill and extract
+  echo "eco $LEVEL: round $round, $(wc -l < "$dir/edits.txt") edits"
+  $STAGE "$dir/round" "$dir/round.odb" "$dir/round.def" "$dir/round.spef" "$dir/round.v" -- \
+    $ROUND_INPUTS "$db" "$dir/edits.txt" -- \
+    env ROUND_DIR="$dir" ECO_DB="$db" EDITS="$dir/edits.txt" PERIOD="$PERIOD" SDC="$SDC" $PNR_COMMAND eco/round.tcl || exit 1
+  grep -h "^round:" "$dir/round.log"
+
+  # Prove the round against the frozen netlist, and count what the rounds touched so far
+  $STAGE "$dir/equiv" "$dir/equiv.pass" -- "$OUT/base.v" "$dir/round.v" $EQUIV_ECO -- \
+    sh -c "$EQUIV_ECO $dir/equiv_work $OUT/base.v $dir/round.v && touch $dir/equiv.pass" || exit 1
+  grep -h "Verdict" "$dir/equiv_work/eqcheck.log" || true
+  python3 eco/count_touched.py "$LEVEL" --base "$BASE_DEF" --eco "$dir/round.def" --limit "$TOUCH_LIMIT" || exit 1
+
+  time_round $round "$dir/round.odb" "$dir/round.spef"
+  last=$round
+  db=$dir/round.odb
+  round=$((round + 1))
+done
+
+# Keep the last round as the ECO's result, or the frozen base where no round was needed
+if [ $last -eq 0 ]; then
+  echo "eco $LEVEL: the frozen base meets the targets, so no round was run"
+  cp "$BASE_DB" "$OUT/final.odb" && cp "$BASE_DEF" "$OUT/final.def" && cp "$BASE_SPEF" "$OUT/final.spef" && \
+    cp "$OUT/base.v" "$OUT/final.v" || exit 1
+else
+  for kind in odb def spef v; do
+    cp "$OUT/round$last/round.$kind" "$OUT/final.$kind" || exit 1
+  done
+fi
+if timing_met $last; then
+  echo "eco $LEVEL: round $last meets setup at SS and hold at every corner"
+else
+  echo "eco $LEVEL: FAIL, round $last still misses timing"
+  exit 1
+fi
