@@ -19,6 +19,7 @@ def read_components(path):
     """Instances of a DEF, name to (master, place), physical-only cells left out."""
     cells = {}
     declared = None
+    ended = False
     inside = False
     pending = None
     with open(path) as source:
@@ -31,6 +32,7 @@ def read_components(path):
                     seen = 0
                 continue
             if line.startswith("END COMPONENTS"):
+                ended = True
                 break
             if pending is not None:
                 pending += " " + line.strip()
@@ -53,6 +55,8 @@ def read_components(path):
             cells[name] = (master, place.groups()[1:] if place else None)
     if declared is None:
         raise CountError(f"{path}: no COMPONENTS section")
+    if not ended:
+        raise CountError(f"{path}: section COMPONENTS has no END")
     if seen != declared:
         raise CountError(f"{path}: {seen} components read, {declared} declared")
     if not cells:

@@ -59,7 +59,8 @@ foreach edit $edits {
       if {$kind eq "swap"} { incr swaps } else { incr resizes }
     }
     buffer {
-      set buffer [insert_buffer -buffer_cell $to -load_pins [get_pins $name] \
+      set cell [lindex $edit 2]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
         -buffer_name eco_hold -net_name eco_hold_net]
       # Take the new instance by name, whichever handle the command returned
       if {[catch {$buffer getName} buffer_name]} { set buffer_name [get_full_name $buffer] }

@@ -74,7 +74,7 @@ done
 
 # Keep the last round as the ECO's result, or the frozen base where no round was needed
 if [ $last -eq 0 ]; then
-  echo "eco $LEVEL: the frozen base meets the targets, so no round was run"
+  echo "eco $LEVEL: no round was run, so the frozen base is the result"
   cp "$BASE_DB" "$OUT/final.odb" && cp "$BASE_DEF" "$OUT/final.def" && cp "$BASE_SPEF" "$OUT/final.spef" && \
     cp "$OUT/base.v" "$OUT/final.v" || exit 1
 else
