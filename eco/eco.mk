@@ -18,7 +18,8 @@ ECO_ROUND_ENV = STAGE=$(STAGE) PNR_COMMAND="$(ECO_PNR)" EQUIV_ECO=$(EQUIV_ECO) P
   CELL_LEFS="$(ECO_CELL_LEFS)" ROUNDS=$(ECO_ROUNDS)
 
 .PHONY: eco eco-bin_engine eco-bin_engine-rounds eco-bin_engine-gds eco-bin_engine-views eco-binner eco-binner-rounds \
-	eco-binner-gds eco-count eco-level-checks
+	eco-binner-gds eco-count eco-equiv eco-level-checks eco-level-checks-bin_engine \
+	eco-level-checks-binner
 
 eco: eco-bin_engine eco-binner
 
@@ -77,3 +78,39 @@ eco-count:
 # Equivalence of the last round of each level against its frozen netlist
 eco-equiv:
 	@$(EQUIV_ECO) $(ECO_PART)/equiv_final $(ECO_PART)/base.v $(ECO_PART)/final.v
+
+# Every check of the level checks on the ECO's layouts, SLVT share included
+ECO_LEVEL_LEFS := $(LEVEL_CELL_LEFS) $(ECO_LEF_DIR)/fakeram7_256x32.lef $(ECO_LEF_DIR)/fakeram7_64x256.lef
+
+eco-level-checks: eco-level-checks-bin_engine eco-level-checks-binner
+
+eco-level-checks-bin_engine:
+	@python3 scripts/check_floorplan.py bin_engine --final --def $(ECO_PART)/final.def \
+	  $(foreach lef,$(ECO_LEVEL_LEFS),--lef $(lef)) --flow flow/bin_engine
+
+eco-level-checks-binner:
+	@python3 scripts/check_floorplan.py binner --final --def $(ECO_TOP)/final.def \
+	  $(foreach lef,$(LEVEL_CELL_LEFS) $(ECO_PART_VIEWS)/bin_engine.lef,--lef $(lef)) --flow flow/binner
+
+# Sign-off of the upper bin at both levels
+SIGNOFF_900_PART_DIR ?= build/signoff/bin_engine_900.full
+SIGNOFF_900_TOP_DIR ?= build/signoff/binner_900.full
+SIGNOFF_900_JOBS ?= 2
+FLAT_900_PERIOD = $(shell sed -n 's/.*PERIOD *= *"\([0-9.]*\)".*/\1/p' signoff/binner_900.toml | head -1)
+
+.PHONY: signoff-bin_engine_900 signoff-binner_900 flat-timing-900 ir-sum-900
+
+signoff-bin_engine_900: eco-bin_engine
+	signoff run signoff/bin_engine_900.toml -j $(SIGNOFF_900_JOBS) --out $(SIGNOFF_900_PART_DIR)
+
+signoff-binner_900: eco-binner
+	signoff run signoff/binner_900.toml -j $(SIGNOFF_900_JOBS) --out $(SIGNOFF_900_TOP_DIR)
+
+# Time the whole upper-bin hierarchy flat, every partition placement at every corner and mode
+flat-timing-900:
+	@python3 scripts/flat_timing.py --tool "$(FLAT_PNR)" --top $(SIGNOFF_900_TOP_DIR) --part $(SIGNOFF_900_PART_DIR) \
+	  --out $(OWN)/flat_900 --period "$(FLAT_900_PERIOD)" --jobs $(FLAT_JOBS)
+
+# Add the partition's static IR drop to the top's at the upper bin
+ir-sum-900:
+	@python3 scripts/ir_sum.py --top $(SIGNOFF_900_TOP_DIR)/report.json --part $(SIGNOFF_900_PART_DIR)/report.json

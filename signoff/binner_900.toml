@@ -1,0 +1,82 @@
+# Binner top level, upper bin at 900 MHz by timing ECO on the frozen base revision
+include = ["signoff/upper_bin.limits.toml", "signoff/binner.limits.toml"]
+design = "designs/binner.json"
+
+# clk_axi is the chip's divide-by-two of clk_core, its edges aligned with every other core edge
+related_clocks = [["clk_core", "clk_axi"]]
+
+[vars]
+part_views = "build/eco/bin_engine/abstract_routed"
+
+[files]
+synth = "build/binner/synth.v"
+def = "build/eco/binner/final.def"
+gds = "build/eco/binner/final.gds"
+
+# Netlist, floorplan, pins and clock tree as frozen; the ECO only resizes, swaps and buffers
+[frozen]
+start = "build/binner/final.def"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the upper bin is made from the frozen base revision by a timing ECO, which may only resize cells, swap their threshold voltage and add buffers"
+
+# Functional mode at the upper bin's period
+[[mode]]
+name = "func"
+sdc = ["constraints/binner.func.sdc"]
+vars = { PERIOD = "1111.1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/binner.shift.sdc"]
+
+# Hardened partition, from its own ECO, by its routed views
+[[macro]]
+name = "bin_engine"
+lef = "$part_views/bin_engine.lef"
+gds = "build/eco/bin_engine/final.gds"
+lib = { slow = "$part_views/bin_engine_SS.lib", typical = "$part_views/bin_engine_TT.lib", fast = "$part_views/bin_engine_FF.lib" }
+
+# Memories inside the partition, with the project's own models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Resets enter through two plain flops in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "each reset is synchronized by two plain flip-flops in its own domain before any other register sees it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "scan_mode holds the synchronizers out of reset, so the reset pins reach no register in shift"
+
+# Scan flops and chains come in after the floorplan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Power from the sustained workload at the upper bin's period
+[power]
+workload = "test=workload +period_ns=1.1111"
+
+# Reserved bits of the Gaussian word
+[[allow]]
+what = "unread_input"
+names = ["gs_data[121]", "gs_data[122]", "gs_data[123]", "gs_data[124]", "gs_data[125]", "gs_data[126]", "gs_data[127]"]
+reason = "gs_data[127:121] are reserved in the Gaussian word and ignored"
+
+# Every register is a 32-bit word, and a write selects its bytes by axi_wstrb
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the byte offset within a 32-bit register; accesses are whole words and axi_wstrb selects the bytes of a write"
