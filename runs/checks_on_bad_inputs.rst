@@ -49,5 +49,21 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - Reset check, top RTL
      - ``sp_valid`` left out of the spill merge's reset
      - ``FATAL: RESET CHECK FAIL: 1 controls unknown after reset``
+   * - ECO instance count
+     - the placed partition's DEF, before its clock tree and repair, given as the frozen base
+     - ``count bin_engine: FAIL, the ECO removed instances: _19414_ ...`` and
+       ``count bin_engine: FAIL, 16.51% is over the limit``
+   * - ECO instance count
+     - the ECO's DEF cut off inside its components
+     - ``count bin_engine: FAIL, ... section COMPONENTS has no END``
+   * - SLVT share of the ECO's layout
+     - the ECO's DEF with every RVT and LVT cell renamed to SLVT
+     - ``MISS  bin_engine SLVT share  100.0% (21860 of 21860)  limit <= 28%``
+   * - ECO equivalence
+     - the ECO's netlist with the NAND2 ahead of ``buffer.rc_end`` changed to an AND2
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``
+   * - ECO timing
+     - no round allowed, so that the frozen base is the result at 1,111.1 ps
+     - ``eco bin_engine: FAIL, round 0 still misses timing``
 
 Not run on a bad input: the reset check of the partition netlist.
