@@ -98,16 +98,55 @@ foreach net $rewired {
 }
 puts "round: [llength $rewired] nets routed again"
 global_route -end_incremental -guide_file $out/round.guide
-detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $out/round.drc.rpt -verbose 1
 
-# Count the violations left, from the router's own report
-set violations 0
-set report [open $out/round.drc.rpt]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" [string trim $line]]} { incr violations }
+# Read the router's own report: the violation count and each violation's box in microns
+proc route_violations {report} {
+  set count 0
+  set boxes {}
+  set source [open $report]
+  foreach line [split [read $source] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} { incr count }
+    if {[regexp {^bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $source
+  return [list $count $boxes]
 }
-close $report
-puts "round: $violations violations left"
+
+# Route in detail. Where a changed cell sits among full tracks its pins can stay open, so
+# destroy the signal wires of every standard cell within 2.5 um of each violation and route
+# again, three times at most. Clock nets keep their wires.
+set units [$block getDbUnitsPerMicron]
+set attempt 0
+while 1 {
+  detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $out/round.drc.rpt -verbose 1
+  lassign [route_violations $out/round.drc.rpt] violations boxes
+  puts "round: $violations violations left"
+  if {$violations == 0 || $attempt == 3} { break }
+  incr attempt
+  set opened {}
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
+    set reach [expr {round(2.5 * $units)}]
+    foreach inst [$block getInsts] {
+      if {![string match CORE* [[$inst getMaster] getType]]} { continue }
+      set bounds [$inst getBBox]
+      if {[$bounds xMax] < $x0 - $reach || [$bounds xMin] > $x1 + $reach ||
+          [$bounds yMax] < $y0 - $reach || [$bounds yMin] > $y1 + $reach} { continue }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend opened $net
+        }
+      }
+    }
+  }
+  puts "round: routing [llength [lsort -unique $opened]] nets around the violations again"
+}
 
 # Fill the rows again, without decaps, in every flavour the rows now hold
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
@@ -117,12 +156,12 @@ check_placement -verbose
 set antennas [check_antennas -report_file $out/round.antenna.rpt]
 puts "round: $antennas antenna violations"
 
-# Extract the routed wires and write the round
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/round.spef
+# Write the round, then extract its wires unless routing left faults
 write_db $out/round.odb
 write_def $out/round.def
 write_verilog -remove_cells {TAPCELL_* FILLER*} $out/round.v
 if {$violations > 0 || $antennas > 0} {
   error "round: routing left $violations violations and $antennas antenna violations"
 }
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $out/round.spef
