@@ -211,6 +211,26 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 0
      -
      - :doc:`first_full_pass`
+   * - 8
+     - bin_engine
+     - ECO round 1, 1,111.1 ps
+     - +16.6
+     - 0
+     - +7.9
+     -
+     - 0
+     - 7,698.3
+     - :doc:`eco_partition`
+   * - 8
+     - bin_engine
+     - sign-off, 1,111.1 ps
+     - +16.2
+     - 0
+     - +7.6
+     -
+     - 0
+     - 7,698.3
+     - :doc:`eco_partition`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.

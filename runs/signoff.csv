@@ -14,6 +14,21 @@ bin_engine,setup_slack_ns,0.004101
 bin_engine,synth_cells,18805
 bin_engine,timed_endpoints,18814
 bin_engine,wire_length_um,159265
+bin_engine_900,bench_cycles,10416
+bin_engine_900,bench_drain_per_kcycle,1000
+bin_engine_900,bench_intake_per_kcycle,1000
+bin_engine_900,cell_area_um2,3333.22
+bin_engine_900,core_area_um2,14135.2
+bin_engine_900,die_area_um2,14668.5
+bin_engine_900,excepted_endpoints,0
+bin_engine_900,exceptions,2
+bin_engine_900,hold_slack_ns,0.007592
+bin_engine_900,period_ns,1.1111
+bin_engine_900,power_mw,39.732
+bin_engine_900,setup_slack_ns,0.016168
+bin_engine_900,synth_cells,18805
+bin_engine_900,timed_endpoints,18814
+bin_engine_900,wire_length_um,159233
 binner,bench_cycles,10416
 binner,bench_drain_per_kcycle,1000
 binner,bench_intake_per_kcycle,1000
