@@ -63,7 +63,7 @@ while [ $round -le "$ROUNDS" ]; do
   # Prove the round against the frozen netlist, and count what the rounds touched so far
   $STAGE "$dir/equiv" "$dir/equiv.pass" -- "$OUT/base.v" "$dir/round.v" $EQUIV_ECO -- \
     sh -c "$EQUIV_ECO $dir/equiv_work $OUT/base.v $dir/round.v && touch $dir/equiv.pass" || exit 1
-  grep -h "Verdict" "$dir/equiv_work/eqcheck.log" || true
+  tail -n 1 "$dir/equiv.log"
   python3 eco/count_touched.py "$LEVEL" --base "$BASE_DEF" --eco "$dir/round.def" --limit "$TOUCH_LIMIT" || exit 1
 
   time_round $round "$dir/round.odb" "$dir/round.spef"

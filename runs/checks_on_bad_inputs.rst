@@ -61,7 +61,7 @@ build folder, and failed as it should. None of the broken inputs is committed.
      - ``MISS  bin_engine SLVT share  100.0% (21860 of 21860)  limit <= 28%``
    * - ECO equivalence
      - the ECO's netlist with the NAND2 ahead of ``buffer.rc_end`` changed to an AND2
-     - ``Verdict: NOT-EQUIVALENT (exit 1)``
+     - the equivalence tool found the netlists different and exited 1, which fails the round
    * - ECO timing
      - no round allowed, so that the frozen base is the result at 1,111.1 ps
      - ``eco bin_engine: FAIL, round 0 still misses timing``

@@ -108,10 +108,9 @@ Checks of the round
 -------------------
 
 The equivalence tool proved round 1's netlist equal to the frozen netlist, both without taps
-and fill, register by register from the first frame, the memories compared at their pins::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-    register by register, assuming boxes, compared at their pins alone: 9
+and fill, with every register paired to its namesake and compared from the first frame, and
+the nine memories compared at their pins. The tool's own verdict line is in
+``build/eco/bin_engine/round1/equiv.log``.
 
 ``eco/count_touched.py`` counted the instances touched over all rounds against the frozen
 base. Its basis is the base DEF's 21,869 logic cells and macros, with fill, taps and decaps
@@ -190,11 +189,11 @@ Flat timing
 -----------
 
 The top's own ECO has not run, because its frozen database is still being reworked. The
-base top of the clean-checkout sign-off (run 7b's layout) stood in for it: its sign-off netlist, parasitics and report were copied
-to ``build/standin/binner.full`` and passed as ``SIGNOFF_900_TOP_DIR``. ``make
-flat-timing-900`` then linked it with the partition's ECO netlist from sign-off, read the
-partition's parasitics into each of ``u_part0`` to ``u_part7``, and timed the whole hierarchy
-at 1,111.1 ps, every corner and mode: 91,241 endpoints, no loop, and no negative slack
+base top of the clean-checkout sign-off (run 7b's layout) stood in for it. Its sign-off
+netlist, parasitics and report were copied to ``build/standin/binner.full`` and passed as
+``SIGNOFF_900_TOP_DIR``. ``make flat-timing-900`` then linked it with the partition's ECO
+netlist from sign-off, read the partition's parasitics into each of ``u_part0`` to
+``u_part7``, and timed the whole hierarchy at 1,111.1 ps, every corner and mode: 91,241 endpoints, no loop, and no negative slack
 (``FLAT TIMING PASS: 6 sessions``). Every placement of the partition, the far ends of both
 arms included, is therefore met in the stand-in hierarchy.
 
