@@ -70,16 +70,18 @@ eco-binner-gds: eco-binner-rounds eco-bin_engine-gds
 eco-count:
 	@status=0; \
 	python3 eco/count_touched.py bin_engine --base $(PART)/final.def --eco $(ECO_PART)/final.def --limit 4 || status=1; \
-	if [ -f $(TOP)/final.def ] || [ -f $(ECO_TOP)/final.def ]; then \
+	if [ -f $(TOP)/final.def ] && [ -f $(ECO_TOP)/final.def ]; then \
 	  python3 eco/count_touched.py binner --base $(TOP)/final.def --eco $(ECO_TOP)/final.def --limit 6 || status=1; \
-	else echo "count binner: not run, no frozen top in $(TOP)"; status=1; fi; \
+	else echo "count binner: FAIL, not run, no frozen top or no top ECO in $(BUILD)"; status=1; fi; \
 	exit $$status
 
 # Equivalence of the last round of each level against its frozen netlist
 eco-equiv:
 	@$(EQUIV_ECO) $(ECO_PART)/equiv_final $(ECO_PART)/base.v $(ECO_PART)/final.v
+	@env ECO_TOP=binner ECO_CLOCKS="'clk_core', 'clk_axi'" ECO_EXTRA_LIBS=$(ECO_PART_VIEWS)/bin_engine_SS.lib \
+	  $(EQUIV_ECO) $(ECO_TOP)/equiv_final $(ECO_TOP)/base.v $(ECO_TOP)/final.v
 
-# Every check of the level checks on the ECO's layouts, SLVT share included
+# Final-layout checks on the ECO's layouts, SLVT share included
 ECO_LEVEL_LEFS := $(LEVEL_CELL_LEFS) $(ECO_LEF_DIR)/fakeram7_256x32.lef $(ECO_LEF_DIR)/fakeram7_64x256.lef
 
 eco-level-checks: eco-level-checks-bin_engine eco-level-checks-binner
