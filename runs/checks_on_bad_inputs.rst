@@ -58,6 +58,7 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - Reset check, top RTL
      - ``sp_valid`` left out of the spill merge's reset
      - ``FATAL: RESET CHECK FAIL: 1 controls unknown after reset``
+<<<<<<< HEAD
    * - Cell census of the routed top
      - the base DEF cut after its first 1,200,000 lines
      - ``CELL CENSUS FAIL: DEF stops inside NETS at line 1200000``
@@ -95,5 +96,23 @@ build folder, and failed as it should. None of the broken inputs is committed.
      - no ECO outputs under ``build/eco`` and no ``eco/``
      - one ``handoff 900: missing ...`` line for each of the 14 files and for ``eco/``, then
        ``handoff 900: refused, the upper bin's inputs are not all built`` and exit 1
+=======
+   * - ECO instance count
+     - the placed partition's DEF, before its clock tree and repair, given as the frozen base
+     - ``count bin_engine: FAIL, the ECO removed instances: _19414_ ...`` and
+       ``count bin_engine: FAIL, 16.51% is over the limit``
+   * - ECO instance count
+     - the ECO's DEF cut off inside its components
+     - ``count bin_engine: FAIL, ... section COMPONENTS has no END``
+   * - SLVT share of the ECO's layout
+     - the ECO's DEF with every RVT and LVT cell renamed to SLVT
+     - ``MISS  bin_engine SLVT share  100.0% (21860 of 21860)  limit <= 28%``
+   * - ECO equivalence
+     - the ECO's netlist with the NAND2 ahead of ``buffer.rc_end`` changed to an AND2
+     - the equivalence tool found the netlists different and exited 1, which fails the round
+   * - ECO timing
+     - no round allowed, so that the frozen base is the result at 1,111.1 ps
+     - ``eco bin_engine: FAIL, round 0 still misses timing``
+>>>>>>> eco
 
 Not run on a bad input: the reset check of the partition netlist.
