@@ -97,16 +97,16 @@ eco-level-checks-binner:
 # Sign-off of the upper bin at both levels
 SIGNOFF_900_PART_DIR ?= build/signoff/bin_engine_900.full
 SIGNOFF_900_TOP_DIR ?= build/signoff/binner_900.full
-SIGNOFF_900_JOBS ?= 2
+SIGNOFF_900_JOBS ?= 4
 FLAT_900_PERIOD = $(shell sed -n 's/.*PERIOD *= *"\([0-9.]*\)".*/\1/p' signoff/binner_900.toml | head -1)
 
 .PHONY: signoff-bin_engine_900 signoff-binner_900 flat-timing-900 ir-sum-900
 
 signoff-bin_engine_900: eco-bin_engine
-	signoff run signoff/bin_engine_900.toml -j $(SIGNOFF_900_JOBS) --out $(SIGNOFF_900_PART_DIR)
+	signoff run signoff/bin_engine_900.toml -j $(SIGNOFF_900_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_900_PART_DIR)
 
 signoff-binner_900: eco-binner
-	signoff run signoff/binner_900.toml -j $(SIGNOFF_900_JOBS) --out $(SIGNOFF_900_TOP_DIR)
+	signoff run signoff/binner_900.toml -j $(SIGNOFF_900_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_900_TOP_DIR)
 
 # Time the whole upper-bin hierarchy flat, every partition placement at every corner and mode
 flat-timing-900:
@@ -116,3 +116,9 @@ flat-timing-900:
 # Add the partition's static IR drop to the top's at the upper bin
 ir-sum-900:
 	@python3 scripts/ir_sum.py --top $(SIGNOFF_900_TOP_DIR)/report.json --part $(SIGNOFF_900_PART_DIR)/report.json
+
+# Scan shift and reset checks on the upper bin's routed netlists
+.PHONY: dft-eco
+dft-eco: eco-binner
+	@$(MAKE) --no-print-directory dft-final-checks DFT_FINAL=$(DFT)/eco DFT_FINAL_PART=$(ECO_PART)/final.v \
+	  DFT_FINAL_TOP=$(ECO_TOP)/final.v

@@ -57,22 +57,28 @@ reset-check-bin_engine: scan-shift-bin_engine
 
 # The same shift and reset runs on the routed netlists that sign-off reads, clock trees,
 # hold buffers and repeaters included
-DFT_FINAL := $(DFT)/final
+DFT_FINAL ?= $(DFT)/final
+DFT_FINAL_PART ?= $(PART)/final.v
+DFT_FINAL_TOP ?= $(TOP)/final.v
 
-.PHONY: dft-final scan-shift-final-bin_engine scan-shift-final-binner reset-check-final-bin_engine \
-	reset-check-final-binner
+.PHONY: dft-final dft-final-checks scan-shift-final-bin_engine scan-shift-final-binner \
+	reset-check-final-bin_engine reset-check-final-binner
 
-dft-final: scan-shift-final-bin_engine scan-shift-final-binner reset-check-final-bin_engine reset-check-final-binner
+# Check the routed netlists that DFT_FINAL_PART and DFT_FINAL_TOP name, once they are built
+dft-final: bin_engine-final binner-final
+	@$(MAKE) --no-print-directory dft-final-checks
 
-scan-shift-final-bin_engine: bin_engine-final
+dft-final-checks: scan-shift-final-bin_engine scan-shift-final-binner reset-check-final-bin_engine reset-check-final-binner
+
+scan-shift-final-bin_engine:
 	$(DFT_SIM_SET)
-	@python3 scripts/scan_shift.py bin_engine --netlist $(PART)/final.v --bench tb/scan/bin_engine_scan_tb.sv \
+	@python3 scripts/scan_shift.py bin_engine --netlist $(DFT_FINAL_PART) --bench tb/scan/bin_engine_scan_tb.sv \
 	  $(foreach model,$(DFT_MODELS),--model $(model)) --out $(DFT_FINAL)/scan/bin_engine \
 	  --simulator "$(call DFT_SIM,$(DFT_FINAL)/scan/bin_engine/files.f,bin_engine_scan_tb)"
 
-scan-shift-final-binner: bin_engine-final binner-final
+scan-shift-final-binner:
 	$(DFT_SIM_SET)
-	@python3 scripts/scan_shift.py binner --netlist $(TOP)/final.v --partition $(PART)/final.v \
+	@python3 scripts/scan_shift.py binner --netlist $(DFT_FINAL_TOP) --partition $(DFT_FINAL_PART) \
 	  --bench tb/scan/binner_scan_tb.sv $(foreach model,$(DFT_MODELS),--model $(model)) --out $(DFT_FINAL)/scan/binner \
 	  --simulator "$(call DFT_SIM,$(DFT_FINAL)/scan/binner/files.f,binner_scan_tb)"
 
@@ -81,7 +87,7 @@ reset-check-final-bin_engine: scan-shift-final-bin_engine
 	$(DFT_SIM_SET)
 	@mkdir -p $(DFT_FINAL)/reset
 	@printf '%s\n' $(DFT_FINAL)/scan/bin_engine/cells.v $(DFT_FINAL)/scan/bin_engine/physical.v $(DFT_MODELS) \
-	  $(PART)/final.v tb/reset/bin_engine_reset_tb.sv > $(DFT_FINAL)/reset/bin_engine.f
+	  $(DFT_FINAL_PART) tb/reset/bin_engine_reset_tb.sv > $(DFT_FINAL)/reset/bin_engine.f
 	@echo "reset: simulating the routed partition netlist, log in $(DFT_FINAL)/reset/bin_engine.log"
 	@$(call DFT_SIM,$(DFT_FINAL)/reset/bin_engine.f,bin_engine_reset_tb) > $(DFT_FINAL)/reset/bin_engine.log 2>&1; status=$$?; \
 	  grep -h '^reset bench\|^RESET\|^ERROR\|^FATAL' $(DFT_FINAL)/reset/bin_engine.log; \
@@ -91,7 +97,7 @@ reset-check-final-binner: scan-shift-final-binner
 	$(DFT_SIM_SET)
 	@mkdir -p $(DFT_FINAL)/reset
 	@printf '%s\n' $(DFT_FINAL)/scan/binner/cells.v $(DFT_FINAL)/scan/binner/physical.v $(DFT_MODELS) \
-	  $(PART)/final.v $(TOP)/final.v tb/reset/binner_reset_tb.sv > $(DFT_FINAL)/reset/binner.f
+	  $(DFT_FINAL_PART) $(DFT_FINAL_TOP) tb/reset/binner_reset_tb.sv > $(DFT_FINAL)/reset/binner.f
 	@echo "reset: simulating the routed top and partition netlists, log in $(DFT_FINAL)/reset/binner.log"
 	@$(call DFT_SIM,$(DFT_FINAL)/reset/binner.f,binner_reset_tb) > $(DFT_FINAL)/reset/binner.log 2>&1; status=$$?; \
 	  grep -h '^reset bench\|^RESET\|^ERROR\|^FATAL' $(DFT_FINAL)/reset/binner.log; \

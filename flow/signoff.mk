@@ -17,9 +17,18 @@ LEVEL_CELL_LEFS := $(LEVEL_LEF_DIR)/asap7_tech_1x_201209.lef $(LEVEL_LEF_DIR)/as
   $(LEVEL_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEVEL_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 LEVEL_PART_LEF ?= build/bin_engine/abstract_routed/bin_engine.lef
 
-SIGNOFF_STEPS := bin_engine-backend signoff-bin_engine binner-backend signoff-binner dft dft-final flat-timing level-checks ir-sum cell-census
+# Steps of both revisions: the base at 870 MHz and the upper bin made from it by the timing
+# ECO. The two revisions' sign-off runs of a level go side by side.
+SIGNOFF_STEPS := bin_engine-backend eco-bin_engine signoff-bin_engine-both binner-backend eco-binner signoff-binner-both \
+  dft dft-final dft-eco flat-timing flat-timing-900 level-checks eco-level-checks ir-sum ir-sum-900 eco-count eco-equiv \
+  cell-census handoff
+SIGNOFF_REPORTS = $(SIGNOFF_PART_DIR) $(SIGNOFF_TOP_DIR) $(SIGNOFF_900_PART_DIR) $(SIGNOFF_900_TOP_DIR)
 
-.PHONY: signoff signoff-bin_engine signoff-binner flat-timing level-checks cell-census ir-sum
+# Options of every sign-off run, such as --release
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-bin_engine signoff-binner signoff-bin_engine-both signoff-binner-both flat-timing level-checks \
+	ir-sum cell-census
 
 # Run every step, even after a failure, then list the results. A level whose report.json
 # is older than this run did not finish, and the checks after it read stale files.
@@ -33,7 +42,7 @@ signoff:
 	  echo "$$step $$result" >> $(OWN)/signoff.results; \
 	  echo "signoff: step $$step $$result"; \
 	done; \
-	for level in $(SIGNOFF_PART_DIR) $(SIGNOFF_TOP_DIR); do \
+	for level in $(SIGNOFF_REPORTS); do \
 	  if [ $$level/report.json -nt $(OWN)/signoff.start ]; then result=pass; else result=FAIL; fi; \
 	  echo "fresh:$$level $$result" >> $(OWN)/signoff.results; \
 	done; \
@@ -42,11 +51,18 @@ signoff:
 	if grep -q FAIL $(OWN)/signoff.results; then echo "SIGNOFF STEPS FAIL"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASS"
 
+# Sign off a level's two revisions side by side, once both are built
+signoff-bin_engine-both:
+	@$(MAKE) --no-print-directory -j 2 signoff-bin_engine signoff-bin_engine_900
+
+signoff-binner-both:
+	@$(MAKE) --no-print-directory -j 2 signoff-binner signoff-binner_900
+
 signoff-bin_engine: bin_engine-backend
-	signoff run signoff/bin_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_PART_DIR)
+	signoff run signoff/bin_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_PART_DIR)
 
 signoff-binner: binner-backend
-	signoff run signoff/binner.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_DIR)
+	signoff run signoff/binner.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_DIR)
 
 # Time both levels flat at every corner and mode
 flat-timing:
