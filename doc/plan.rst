@@ -576,9 +576,11 @@ the slow corner, the partition's part reads as follows.
 
 The partition's 25% shrinks by 9.6 ps from 870 to 900 MHz, and the top's 25.05% by the same,
 which leaves the top's own stretch at about +3 ps from its +12.9 ps at 870 MHz. The five gates
-are low-Vt cells of small size, so a swap to SLVT and a size up on this path gains some 30 ps,
-more than the 5.5 ps that the upper bin asks. The ECO can therefore close the path by sizing
-and threshold voltage alone, and the design is not changed for it.
+are low-Vt cells of small size, and a swap to SLVT gains more than the 5.5 ps that the upper
+bin asks, so the ECO can close the path by threshold voltage and sizing alone, and the design
+is not changed for it. Its first round swapped four of the gates to SLVT and the two hold
+buffers on the path from RVT to LVT, and the partition then met setup by +16.2 ps at the
+upper bin's sign-off (run 10).
 
 E7 render path
 ~~~~~~~~~~~~~~
@@ -627,3 +629,16 @@ freeze on, a change to ``rtl/`` needs a reason from a report, a review row or a 
 written in its commit message, and CI runs code coverage beside the mutants. The netlist,
 floorplan, pins and clock tree freeze later, at netlist freeze, before the timing ECO of the
 upper bin.
+
+Netlist freeze
+--------------
+
+The netlist, floorplan, pins and clock tree of both levels are frozen as the flow builds them
+at commit 5ae344a. The frozen databases are ``build/bin_engine/final.odb`` and
+``build/binner/final.odb``, which ``make bin_engine-final binner-final`` rebuilds from that
+commit, with the partition's routed views beside them. The final base run (run 9) signed them
+off at 870 MHz from a clean checkout of that commit. From the freeze on, ``rtl/``,
+``constraints/`` and the layout stages under ``flow/`` stay as they are, and the upper bin at
+900 MHz is made from the frozen databases by the timing ECO alone (``eco/``), which may only
+resize cells, swap their threshold voltage and add buffers. A change to the frozen design would
+be a new base revision.
