@@ -114,5 +114,9 @@ build folder, and failed as it should. None of the broken inputs is committed.
      - no round allowed, so that the frozen base is the result at 1,111.1 ps
      - ``eco bin_engine: FAIL, round 0 still misses timing``
 >>>>>>> eco
+   * - Level checks, length of the top's chains
+     - the routed top of run 8 stitched again with every core chain but one in the spine
+     - ``MISS binner scan chain 64 1825 flops on clk_core to scan_out[64] limit 1 to 635 flops
+       (mean of its domain + 10%)``
 
 Not run on a bad input: the reset check of the partition netlist.

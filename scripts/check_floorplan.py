@@ -626,6 +626,7 @@ def check_chains(report, design, lef, level, chain_count, partitions=None):
                 drivers[net] = (component, pin)
     cache = {}
     lengths = []
+    own_chains = []
     through = {}
     for bit, net in starts:
         try:
@@ -642,9 +643,23 @@ def check_chains(report, design, lef, level, chain_count, partitions=None):
         else:
             lengths.append(len(flops))
             clocks = {clock_source(design, lef, pin_net, drivers, pin_net.get((flop, "CLK")), cache) for flop in flops}
-            report.measure(f"{level} scan chain {bit}", f"{len(flops)} flops on {','.join(sorted(map(str, clocks)))} to {end}",
-                           f"1 to {CHAIN_MAX} flops, one clock, own scan_out",
-                           own and 0 < len(flops) <= CHAIN_MAX and len(clocks) == 1 and None not in clocks)
+            own_chains.append((bit, len(flops), clocks, own, end))
+    # A partition's chains hold at most 600 flops. The top's chains keep to a region and a
+    # clock domain, so they are held to within a tenth of their domain's mean length instead.
+    domain_lengths = {}
+    for bit, count, clocks, own, end in own_chains:
+        if len(clocks) == 1:
+            domain_lengths.setdefault(next(iter(clocks)), []).append(count)
+    for bit, count, clocks, own, end in own_chains:
+        if partitions is None:
+            most, rule = CHAIN_MAX, f"1 to {CHAIN_MAX} flops"
+        else:
+            counts = domain_lengths.get(next(iter(clocks)), [count]) if len(clocks) == 1 else [count]
+            most = int(1.1 * sum(counts) / len(counts))
+            rule = f"1 to {most} flops (mean of its domain + 10%)"
+        report.measure(f"{level} scan chain {bit}", f"{count} flops on {','.join(sorted(map(str, clocks)))} to {end}",
+                       f"{rule}, one clock, own scan_out",
+                       own and 0 < count <= most and len(clocks) == 1 and None not in clocks)
     for index, bits in sorted(through.items()):
         good = [b for b in bits if isinstance(b, int)]
         report.measure(f"{level} partition {index} chains", f"{len(good)} of {CHAINS_PER_PARTITION} through",
