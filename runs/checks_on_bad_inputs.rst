@@ -58,7 +58,6 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - Reset check, top RTL
      - ``sp_valid`` left out of the spill merge's reset
      - ``FATAL: RESET CHECK FAIL: 1 controls unknown after reset``
-<<<<<<< HEAD
    * - Cell census of the routed top
      - the base DEF cut after its first 1,200,000 lines
      - ``CELL CENSUS FAIL: DEF stops inside NETS at line 1200000``
@@ -96,7 +95,6 @@ build folder, and failed as it should. None of the broken inputs is committed.
      - no ECO outputs under ``build/eco`` and no ``eco/``
      - one ``handoff 900: missing ...`` line for each of the 14 files and for ``eco/``, then
        ``handoff 900: refused, the upper bin's inputs are not all built`` and exit 1
-=======
    * - ECO instance count
      - the placed partition's DEF, before its clock tree and repair, given as the frozen base
      - ``count bin_engine: FAIL, the ECO removed instances: _19414_ ...`` and
@@ -113,7 +111,6 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - ECO timing
      - no round allowed, so that the frozen base is the result at 1,111.1 ps
      - ``eco bin_engine: FAIL, round 0 still misses timing``
->>>>>>> eco
    * - Level checks, length of the top's chains
      - the routed top of run 8 stitched again with every core chain but one in the spine
      - ``MISS binner scan chain 64 1825 flops on clk_core to scan_out[64] limit 1 to 635 flops
