@@ -1,5 +1,5 @@
 # Bin-engine partition, upper bin at 900 MHz by timing ECO on the frozen base revision
-include = ["signoff/upper_bin.limits.toml", "signoff/bin_engine.limits.toml"]
+include = ["signoff/bin_engine_900.limits.toml", "signoff/bin_engine.limits.toml"]
 design = "designs/bin_engine.json"
 
 [files]

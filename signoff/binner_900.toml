@@ -1,5 +1,5 @@
 # Binner top level, upper bin at 900 MHz by timing ECO on the frozen base revision
-include = ["signoff/upper_bin.limits.toml", "signoff/binner.limits.toml"]
+include = ["signoff/binner_900.limits.toml", "signoff/binner.limits.toml"]
 design = "designs/binner.json"
 
 # clk_axi is the chip's divide-by-two of clk_core, its edges aligned with every other core edge
