@@ -98,15 +98,18 @@ eco-level-checks-binner:
 SIGNOFF_900_PART_DIR ?= build/signoff/bin_engine_900.full
 SIGNOFF_900_TOP_DIR ?= build/signoff/binner_900.full
 SIGNOFF_900_JOBS ?= 4
+
+# Options of the upper bin's sign-off runs alone, such as --record
+SIGNOFF_900_FLAGS ?=
 FLAT_900_PERIOD = $(shell sed -n 's/.*PERIOD *= *"\([0-9.]*\)".*/\1/p' signoff/binner_900.toml | head -1)
 
 .PHONY: signoff-bin_engine_900 signoff-binner_900 flat-timing-900 ir-sum-900
 
 signoff-bin_engine_900: eco-bin_engine
-	signoff run signoff/bin_engine_900.toml -j $(SIGNOFF_900_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_900_PART_DIR)
+	signoff run signoff/bin_engine_900.toml -j $(SIGNOFF_900_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_900_FLAGS) --out $(SIGNOFF_900_PART_DIR)
 
 signoff-binner_900: eco-binner
-	signoff run signoff/binner_900.toml -j $(SIGNOFF_900_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_900_TOP_DIR)
+	signoff run signoff/binner_900.toml -j $(SIGNOFF_900_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_900_FLAGS) --out $(SIGNOFF_900_TOP_DIR)
 
 # Time the whole upper-bin hierarchy flat, every partition placement at every corner and mode
 flat-timing-900:
