@@ -231,6 +231,26 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 352 (notch pins)
      - 122,738.6
      - :doc:`top_cells`
+   * - 9
+     - bin_engine
+     - sign-off, 1,149.4 ps
+     - +4.1
+     - 0
+     - +7.7
+     -
+     - 0
+     - 7,698.3
+     - :doc:`base_closure`
+   * - 9
+     - binner
+     - sign-off, 1,149.4 ps
+     - +24.2
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+     - :doc:`base_closure`
    * - 10
      - bin_engine
      - ECO round 1, 1,111.1 ps
