@@ -318,8 +318,8 @@ again before setting COMMIT.
 Base revision figures
 ---------------------
 
-The base's figures come from the run record *First full pass to GDS and sign-off*, at
-1,149.4 ps. The
+The base's figures come from the run record *Closure of the base revision and netlist freeze*
+(run 9), at 1,149.4 ps. The
 SRAMs have typical-only timing and power views, so every figure that includes their timing or
 power is an estimate, and the top's own sign-off reads the partitions through their timing
 models. The last column says which figures are estimates and why. For the whole block, slack
@@ -335,18 +335,18 @@ comes from flat timing of the hierarchy and IR drop is the sum of the two levels
      - Estimate because
    * - Setup slack, SS, ``func``
      - +4.1 ps
-     - +12.9 ps
-     - +33.0 ps
+     - +24.2 ps
+     - +37.6 ps
      - typical SRAM timing; the top reads the partition's models
    * - Setup slack, SS, ``shift``
      - +2,368.3 ps
-     - +2,026.2 ps
-     - +1,992.8 ps
+     - +2,227.7 ps
+     - +2,227.6 ps
      - as above
    * - Hold slack, worst corner (FF)
      - +7.7 ps
-     - +11.7 ps
-     - +11.7 ps
+     - +7.4 ps
+     - +3.4 ps
      - as above
    * - Static IR drop, ``VDD``
      - 0.396%
@@ -360,13 +360,14 @@ comes from flat timing of the hierarchy and IR drop is the sum of the two levels
      - as above
    * - Power, sustained workload at 870 MHz
      - 38.9 mW
-     - 2.8 mW of own logic
-     - 313.9 mW
+     - 2.9 mW of own logic
+     - 314.0 mW
      - typical SRAM power
 
 TNS is 0 at every corner and mode. Flat timing of the whole hierarchy puts the mean clock
-arrival at the registers at 429.6 ps for ``clk_core`` (55.5 ps of skew) and 427.4 ps for
-``clk_axi`` at SS, and 259.7 ps for ``clk_core`` at FF. These arrivals rest on the layout
+arrival at the registers at 430.8 ps for ``clk_core`` (48.9 ps of skew) and 533.5 ps for
+``clk_axi`` at SS. The AXI tree is delayed so that the paths from the AXI settings into the
+core domain keep their hold slack. These arrivals rest on the layout
 alone. IR drop is given as a share of 0.7 V.
 
 Upper bin figures
