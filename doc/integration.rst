@@ -373,7 +373,7 @@ alone. IR drop is given as a share of 0.7 V.
 Upper bin figures
 -----------------
 
-.. list-table:: Upper bin at 900 MHz, to be filled from its sign-off (no figure measured yet)
+.. list-table:: Upper bin at 900 MHz (run 10)
    :header-rows: 1
 
    * - Figure
@@ -382,56 +382,61 @@ Upper bin figures
      - Whole block
      - Estimate because
    * - Setup slack, SS, ``func``
-     - to be filled
-     - to be filled
-     - to be filled
+     - +16.2 ps
+     - +23.0 ps
+     - +34.7 ps
      - typical SRAM timing; the top reads the partition's models
    * - Setup slack, SS, ``shift``
-     - to be filled
-     - to be filled
-     - to be filled
+     - +2,370.1 ps
+     - +2,227.7 ps
+     - +2,227.6 ps
      - as above
-   * - Hold slack, worst corner
-     - to be filled
-     - to be filled
-     - to be filled
+   * - Hold slack, worst corner (FF)
+     - +7.6 ps
+     - +7.4 ps
+     - +3.5 ps
      - as above
    * - Static IR drop, ``VDD``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 0.409%
+     - not measured
+     - not measured
      - SRAM power as assumed in the *Binner plan*
    * - Static IR drop, ``VSS``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 0.334%
+     - not measured
+     - not measured
      - as above
    * - Power, sustained workload at 900 MHz
-     - to be filled
-     - to be filled
-     - to be filled
+     - 39.7 mW
+     - 2.9 mW of own logic
+     - not measured
      - typical SRAM power
-   * - Instances touched by the ECO rounds
-     - to be filled (at most 4%)
-     - to be filled (at most 6%)
+   * - Instances touched by the ECO
+     - 6 of 21,869 (0.03%, at most 4%)
+     - 0 of 30,066 (0%, at most 6%)
      -
      -
-   * - Mean clock arrival at the registers, SS and FF
+   * - SLVT share
+     - 0.02% (4 cells)
+     - 0%
      -
      -
-     - to be filled
-     -
+
+The top's static IR drop at 900 MHz power has not been measured. In run 11 the top's power
+check ran before the partition's own run had finished, so it counted no partition current
+(2.9 mW, 0.31% and 0.26%), and those figures are not valid. At 870 MHz the top read 1.135% and
+1.359% at 314 mW.
+
+The upper bin's top is the frozen top, with the ECO'd partition's GDS and views inside it.
+Flat timing of the 900 MHz hierarchy puts the ``clk_core`` registers at 430.8 ps on average at
+SS, with 49.0 ps of skew, and the ``clk_axi`` registers at 533.5 ps.
 
 Status
 ------
 
-The base revision is built at both levels to GDS, with extracted parasitics and post-route
-timing models, and ``make handoff-870`` gathers them. Its outline check passes. The partition
-is signed off at 870 MHz (SIGNOFF PASS). The top's last whole sign-off run read SIGNOFF OPEN,
-with every check passed but the static IR drop, which was then held to a top share of 0.6%.
-Its figures lie within the top's present 1.5% share of the specification's 2%, but no whole
-sign-off run of the top has been recorded since, so the top is not yet signed off.
-
-The upper bin's views have not been built. ``make handoff-900`` refuses until its ECO has
-written the databases, parasitics, GDS and partition views under ``build/eco``. Its views,
-its sign-off and the table above are still to come.
+The base revision is signed off at both levels at 870 MHz (SIGNOFF PASS, run 9), and
+``make handoff-870`` gathers its views. The upper bin's partition is signed off at 900 MHz.
+The upper bin's top met timing as frozen and needed no ECO edit; its sign-off passes every check
+but ``frozen``, which stops on a layout equal to its start and stands as a 'tool:' row, so the
+top's upper bin is not signed off. ``make handoff-900`` gathers the upper bin's views, and both
+folders pass the LEF outline check.

@@ -126,8 +126,9 @@ dft-eco: eco-binner
 	@$(MAKE) --no-print-directory dft-final-checks DFT_FINAL=$(DFT)/eco DFT_FINAL_PART=$(ECO_PART)/final.v \
 	  DFT_FINAL_TOP=$(ECO_TOP)/final.v
 
-# Sign off the upper bin's two levels side by side. The top's levels check, which reads the
-# partition's verdict, comes at the end of the longer top run.
+# Sign off the upper bin's partition, then its top. The top's power counts each partition
+# with the power of the partition's own finished run, so the two must not run side by side.
 .PHONY: signoff-900
 signoff-900:
-	@$(MAKE) --no-print-directory -j 2 signoff-bin_engine_900 signoff-binner_900
+	@$(MAKE) --no-print-directory signoff-bin_engine_900
+	@$(MAKE) --no-print-directory signoff-binner_900
