@@ -24,7 +24,7 @@ ECO_ROUND_ENV = STAGE=$(STAGE) PNR_COMMAND="$(ECO_PNR)" EQUIV_ECO=$(EQUIV_ECO) P
 eco: eco-bin_engine eco-binner
 
 # Partition rounds on the frozen routed database, then its GDS and views for the top
-eco-bin_engine: eco-bin_engine-gds eco-bin_engine-views
+eco-bin_engine: eco-bin_engine-gds eco-bin_engine-views eco-start-bin_engine
 
 eco-bin_engine-rounds: bin_engine-final
 	@env $(ECO_ROUND_ENV) LEVEL=bin_engine BASE_DB=$(PART)/final.odb BASE_SPEF=$(PART)/final.spef \
@@ -48,7 +48,7 @@ eco-bin_engine-views: eco-bin_engine-rounds
 # Top rounds on its frozen routed database, timed with the partition's ECO views
 ECO_PART_VIEWS := $(ECO_PART)/abstract_routed
 
-eco-binner: eco-binner-gds
+eco-binner: eco-binner-gds eco-start-binner
 
 eco-binner-rounds: eco-bin_engine-views
 	@test -f $(TOP)/final.odb || { echo "eco: no frozen top, run make binner-final"; exit 1; }
@@ -65,6 +65,21 @@ eco-binner-gds: eco-binner-rounds eco-bin_engine-gds
 	  $(GDS_MERGE) -rd source=$(ECO_TOP)/final.def -rd out=$(ECO_TOP)/final.gds \
 	  -rd lefs="$(ECO_KIT_LEFS) $(ECO_PART_VIEWS)/bin_engine.lef" -rd gds="$(ECO_KIT_GDS) $(ECO_PART)/final.gds" \
 	  -rd empty="fakeram7_*"
+
+# The frozen base's routed layouts as databases that sign-off's OpenROAD opens, for the frozen check
+.PHONY: eco-start-dbs eco-start-bin_engine eco-start-binner
+eco-start-dbs: eco-start-bin_engine eco-start-binner
+
+eco-start-bin_engine:
+	@mkdir -p $(ECO_PART)
+	@$(STAGE) $(ECO_PART)/start_db $(ECO_PART)/start.odb -- eco/start_db.tcl flow/common/physical.tcl $(PART)/final.def -- \
+	  env START_DEF=$(PART)/final.def START_ODB=$(ECO_PART)/start.odb START_LEFS= openroad -no_splash -exit eco/start_db.tcl
+
+eco-start-binner:
+	@mkdir -p $(ECO_TOP)
+	@$(STAGE) $(ECO_TOP)/start_db $(ECO_TOP)/start.odb -- eco/start_db.tcl flow/common/physical.tcl $(TOP)/final.def \
+	  $(TOP_VIEWS)/bin_engine.lef -- env START_DEF=$(TOP)/final.def START_ODB=$(ECO_TOP)/start.odb START_LEFS=$(TOP_VIEWS)/bin_engine.lef \
+	  openroad -no_splash -exit eco/start_db.tcl
 
 # Instances touched at each level, counted over all rounds against the frozen base
 eco-count:

@@ -9,7 +9,7 @@ gds = "build/eco/bin_engine/final.gds"
 
 # Netlist, floorplan, pins and clock tree as frozen; the ECO only resizes, swaps and buffers
 [frozen]
-start = "build/bin_engine/final.def"
+start = "build/eco/bin_engine/start.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the upper bin is made from the frozen base revision by a timing ECO, which may only resize cells, swap their threshold voltage and add buffers"
 

@@ -15,7 +15,7 @@ gds = "build/eco/binner/final.gds"
 
 # Netlist, floorplan, pins and clock tree as frozen; the ECO only resizes, swaps and buffers
 [frozen]
-start = "build/binner/final.def"
+start = "build/eco/binner/start.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the upper bin is made from the frozen base revision by a timing ECO, which may only resize cells, swap their threshold voltage and add buffers"
 
