@@ -32,6 +32,12 @@ and the scan and reset checks. Their output goes to ``build/own``.
        one of the steps of ``signoff``
    * - ``ir-sum``
      - ``scripts/ir_sum.py`` on both levels' ``report.json``
+   * - ``hold-margins``
+     - ``flow/binner/hold_margins.tcl`` on the top's ``final.odb``, one session for each set of
+       wires (the flow's guides, its first and final extraction, sign-off's) on
+       ``HOLD_THREADS`` (4) threads, then ``scripts/hold_margins.py``, a table of the hold
+       losses between them, into ``build/own/hold_margins``; it is not one of the steps of
+       ``signoff``
    * - ``dft-final``
      - the scan shift simulation through every chain and the four-state reset check, on the
        routed netlists ``build/bin_engine/final.v`` and ``build/binner/final.v`` that sign-off

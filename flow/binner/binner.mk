@@ -54,3 +54,33 @@ check-floorplan-bin_engine:
 	  $(foreach lef,$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	    $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram7_64x256.lef,--lef $(lef)) \
 	  --flow flow/bin_engine
+
+# Hold slack of the routed top by endpoint on four sets of wires, the global routes, the first
+# routing's extraction, the flow's own and sign-off's, then the losses between them against the
+# route stage's two hold margins. The sessions run one after another on four threads.
+HOLD_THREADS ?= 4
+HOLD_OUT = $(BUILD)/own/hold_margins
+HOLD_VIEWS = $(BUILD)/bin_engine/abstract_routed
+HOLD_SIGNOFF = $(BUILD)/signoff/binner.full/parasitics
+HOLD_PNR = env PERIOD=$(PERIOD) BUILD_DIR=$(TOP) SDC=constraints/binner.func.sdc PART_LEF=$(HOLD_VIEWS)/bin_engine.lef \
+  PART_LIB_SS=$(HOLD_VIEWS)/bin_engine_SS.lib PART_LIB_FF=$(HOLD_VIEWS)/bin_engine_FF.lib HOLD_OUT=$(HOLD_OUT) \
+  $(subst -threads $(THREADS),-threads $(HOLD_THREADS),$(PNR))
+
+.PHONY: hold-margins
+
+hold-margins:
+	@mkdir -p $(HOLD_OUT)
+	@rm -f $(HOLD_OUT)/*.csv
+	@for source in global_route first_route flow signoff; do \
+	  case $$source in \
+	    global_route) wires="HOLD_GUIDES=$(TOP)/6_route.guide" ;; \
+	    first_route) wires="HOLD_SPEF_SS=$(TOP)/6_route.spef HOLD_SPEF_FF=$(TOP)/6_route.spef" ;; \
+	    flow) wires="HOLD_SPEF_SS=$(TOP)/final.spef HOLD_SPEF_FF=$(TOP)/final.spef" ;; \
+	    signoff) wires="HOLD_SPEF_SS=$(HOLD_SIGNOFF)/SS.spef HOLD_SPEF_FF=$(HOLD_SIGNOFF)/FF.spef" ;; \
+	  esac; \
+	  echo "hold margins: timing $$source"; \
+	  env HOLD_SOURCE=$$source $$wires $(HOLD_PNR) flow/binner/hold_margins.tcl > $(HOLD_OUT)/$$source.log 2>&1 || \
+	    { tail -n 20 $(HOLD_OUT)/$$source.log; echo "hold margins: $$source failed, see $(HOLD_OUT)/$$source.log"; exit 1; }; \
+	  grep "^hold margins:" $(HOLD_OUT)/$$source.log; \
+	done
+	@python3 scripts/hold_margins.py $(HOLD_OUT)
