@@ -115,5 +115,12 @@ build folder, and failed as it should. None of the broken inputs is committed.
      - the routed top of run 8 stitched again with every core chain but one in the spine
      - ``MISS binner scan chain 64 1825 flops on clk_core to scan_out[64] limit 1 to 635 flops
        (mean of its domain + 10%)``
+   * - Hold margins of the top
+     - the folder of the four slack tables without ``signoff.csv``
+     - ``hold margins: FAIL, .../signoff.csv is missing`` and exit 1
+   * - Hold margins of the top
+     - ``signoff.csv`` with one slack replaced by ``n/a``
+     - ``hold margins: FAIL, .../signoff.csv:120: cannot read 'n/a', '0' or '0' as numbers``
+       and exit 1
 
 Not run on a bad input: the reset check of the partition netlist.
