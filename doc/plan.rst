@@ -590,6 +590,45 @@ The render port of E7 runs about 330 um on M7 from the top row down to the botto
 from E7's output flop to the pin is estimated at 460 to 510 ps. The path is measured at the
 first top placement. If it fails, the fallback is a register slice in a row channel.
 
+Hold margins of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's route stage repairs hold on the global routes with a 12 ps margin, routes in detail,
+extracts, pads the endpoints under 16 ps and routes every net again. The table gives the loss of
+hold slack by endpoint (earlier less later, in ps) on run 8's layout, the frozen base top
+(``build/binner``), from the estimate on the flow's guides to the first routing's extraction
+(``6_route.spef``), the final one (``final.spef``) and sign-off's. Near rows keep the endpoints
+below the margin plus one hold buffer (12 ps at FF). You can repeat it with
+``make hold-margins``.
+
+=============================  ====  ======  =====  =====  ====  ====  ======  =====  =====  =====  =====
+Step                           Ends  Count   Worst  99.9%  99%   95%   >0      >5     >10    >12    >16
+=============================  ====  ======  =====  =====  ====  ====  ======  =====  =====  =====  =====
+Estimate to flow, FF           all   19,851  91.6   56.4   36.0  16.6  9,266   3,517  2,163  1,619  1,031
+Estimate to flow, FF           near  3,255   12.2   7.8    3.1   0.8   846     11     1      1      0
+Estimate to first routing, FF  near  3,254   7.3    4.2    1.7   0.5   716     2      0      0      0
+Flow to sign-off, FF           all   19,851  14.1   10.2   7.6   5.6   15,980  1,424  21     3      0
+Flow to sign-off, FF           near  6,467   8.6    7.9    6.6   4.7   6,253   250    0      0      0
+First routing to sign-off, FF  near  6,189   17.9   16.9   7.8   3.1   5,327   238    45     40     16
+=============================  ====  ======  =====  =====  ====  ====  ======  =====  =====  =====  =====
+
+Near the margin the estimate loses at most 7.3 ps to the first routing, where the routed repair
+takes over, so 12 ps covers that step with 4.7 ps to spare. On the final wires one endpoint
+(``u_axi_regs.read_word[7]`` from ``axi_araddr[9]``) loses 12.2 ps, 0.2 ps past the margin, and
+keeps 8.6 ps. Sign-off's extraction reads the final wires at most 14.1 ps lower, so 16 ps covers
+that step with 1.9 ps to spare. It does not cover the step that it is applied to. Across the
+second routing of every net, 16 near endpoints lose more than 16 ps (up to 17.9 ps) from the
+first routing to sign-off, all of them input-port paths whose budgets refer to a register that
+each timing run picks anew. Every endpoint that loses more than its margin keeps at least 8.6 ps
+at FF. At SS the losses reach 134.8 ps from the estimate to the flow and 28.4 ps from the flow
+to sign-off, but no endpoint comes within 32 ps of zero, so SS sets neither margin.
+
+The netlist between the hold repair and the detailed route was not saved, so the estimate is
+taken on the final netlist, from the guides written after the routed repair. The first routing's
+rows leave out 156 endpoints on paths through nets that this repair split, and TT was not timed.
+The sign-off rows are the flow's timer on sign-off's SPEF, which agrees with sign-off within
+0.5 ps on 97% of the register endpoints but reads the output ports about 40 ps lower at FF.
+
 Throughput
 ----------
 

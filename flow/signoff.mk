@@ -21,14 +21,14 @@ LEVEL_PART_LEF ?= build/bin_engine/abstract_routed/bin_engine.lef
 # ECO. The two revisions' sign-off runs of a level go side by side.
 SIGNOFF_STEPS := bin_engine-backend eco-bin_engine signoff-bin_engine-both binner-backend eco-binner signoff-binner-both \
   dft dft-final dft-eco flat-timing flat-timing-900 level-checks eco-level-checks ir-sum ir-sum-900 eco-count eco-equiv \
-  cell-census handoff
+  cell-census notch-windows hold-margins handoff
 SIGNOFF_REPORTS = $(SIGNOFF_PART_DIR) $(SIGNOFF_TOP_DIR) $(SIGNOFF_900_PART_DIR) $(SIGNOFF_900_TOP_DIR)
 
 # Options of every sign-off run, such as --release
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-bin_engine signoff-binner signoff-bin_engine-both signoff-binner-both flat-timing level-checks \
-	ir-sum cell-census
+	ir-sum cell-census notch-windows
 
 # Run every step, even after a failure, then list the results. A level whose report.json
 # is older than this run did not finish, and the checks after it read stale files.
@@ -95,3 +95,8 @@ cell-census:
 # Add the partition's static IR drop to the top's, rail by rail
 ir-sum:
 	@python3 scripts/ir_sum.py --top $(SIGNOFF_TOP_DIR)/report.json --part $(SIGNOFF_PART_DIR)/report.json
+
+# Find the notch pins in the windows that sign-off's DRC deck sampled, at both revisions' tops
+notch-windows:
+	@$(PYTHON_EXE) scripts/notch_windows.py --drc $(SIGNOFF_TOP_DIR)/drc --def $(TOP)/final.def
+	@$(PYTHON_EXE) scripts/notch_windows.py --drc $(SIGNOFF_900_TOP_DIR)/drc --def $(ECO_TOP)/final.def

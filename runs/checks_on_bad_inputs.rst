@@ -122,5 +122,8 @@ build folder, and failed as it should. None of the broken inputs is committed.
      - ``signoff.csv`` with one slack replaced by ``n/a``
      - ``hold margins: FAIL, .../signoff.csv:120: cannot read 'n/a', '0' or '0' as numbers``
        and exit 1
+   * - Notch pins in the DRC windows
+     - a stage log given in place of the top's routed DEF
+     - ``notch windows: FAIL, no units or no PINS section in build/binner/6_route.log`` and exit 1
 
 Not run on a bad input: the reset check of the partition netlist.

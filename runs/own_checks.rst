@@ -36,8 +36,11 @@ and the scan and reset checks. Their output goes to ``build/own``.
      - ``flow/binner/hold_margins.tcl`` on the top's ``final.odb``, one session for each set of
        wires (the flow's guides, its first and final extraction, sign-off's) on
        ``HOLD_THREADS`` (4) threads, then ``scripts/hold_margins.py``, a table of the hold
-       losses between them, into ``build/own/hold_margins``; it is not one of the steps of
-       ``signoff``
+       losses between them, into ``build/own/hold_margins``; one of the steps of ``signoff``
+   * - ``notch-windows``
+     - ``scripts/notch_windows.py`` on each top's DRC folder from sign-off and its routed DEF:
+       the windows that the deck sampled across the notch edge, the notch pins inside them and
+       the deck's markers within 0.5 um of the edge; one of the steps of ``signoff``
    * - ``dft-final``
      - the scan shift simulation through every chain and the four-state reset check, on the
        routed netlists ``build/bin_engine/final.v`` and ``build/binner/final.v`` that sign-off

@@ -61,7 +61,7 @@ check-floorplan-bin_engine:
 HOLD_THREADS ?= 4
 HOLD_OUT = $(BUILD)/own/hold_margins
 HOLD_VIEWS = $(BUILD)/bin_engine/abstract_routed
-HOLD_SIGNOFF = $(BUILD)/signoff/binner.full/parasitics
+HOLD_SIGNOFF = $(SIGNOFF_TOP_DIR)/parasitics
 HOLD_PNR = env PERIOD=$(PERIOD) BUILD_DIR=$(TOP) SDC=constraints/binner.func.sdc PART_LEF=$(HOLD_VIEWS)/bin_engine.lef \
   PART_LIB_SS=$(HOLD_VIEWS)/bin_engine_SS.lib PART_LIB_FF=$(HOLD_VIEWS)/bin_engine_FF.lib HOLD_OUT=$(HOLD_OUT) \
   $(subst -threads $(THREADS),-threads $(HOLD_THREADS),$(PNR))
