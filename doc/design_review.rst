@@ -10,8 +10,10 @@ the plan and of *Ports and registers*.
 Rows 1 to 7 keep the severity that the review gave them. Of the later rows, a fault that loses
 or corrupts data is rated high and any other fault medium. The last column names the
 testbench run (``test=NAME``) or the layout run that covers the row. Every testbench run named
-here passes in both simulators and in the bench check of the final base run (run 9), and the
-layout runs are recorded in ``runs/``.
+here passes in both simulators and in the bench check of each of the four sign-off runs of the
+release run (run 13), and the layout runs are recorded in ``runs/``. The release run rebuilt
+both levels' routed layouts equal, byte for byte in DEF, to the frozen ones of run 8, on which
+the layout rows of run 9 were read.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +136,7 @@ layout runs are recorded in ``runs/``.
      - Synchronizers of plain flops, with assertion and release both synchronous, and their
        latency counted in the minimum reset length.
      - ``test=reset_axi``, and the clock-domain crossing check of sign-off on the final
-       netlists of run 9 at both levels
+       netlists of both levels of both revisions in the release run (run 13)
    * - 14
      - A pass could start with half-written slice settings, and a new threshold acted one
        pass early.

@@ -373,7 +373,7 @@ alone. IR drop is given as a share of 0.7 V.
 Upper bin figures
 -----------------
 
-.. list-table:: Upper bin at 900 MHz (run 10)
+.. list-table:: Upper bin at 900 MHz (run 12)
    :header-rows: 1
 
    * - Figure
@@ -398,18 +398,18 @@ Upper bin figures
      - as above
    * - Static IR drop, ``VDD``
      - 0.409%
-     - not measured
-     - not measured
+     - 1.160%
+     - 1.569% summed
      - SRAM power as assumed in the *Binner plan*
    * - Static IR drop, ``VSS``
      - 0.334%
-     - not measured
-     - not measured
+     - 1.389%
+     - 1.722% summed
      - as above
    * - Power, sustained workload at 900 MHz
      - 39.7 mW
-     - 2.9 mW of own logic
-     - not measured
+     - 3.0 mW of own logic
+     - 320.8 mW
      - typical SRAM power
    * - Instances touched by the ECO
      - 6 of 21,869 (0.03%, at most 4%)
@@ -422,10 +422,8 @@ Upper bin figures
      -
      -
 
-The top's static IR drop at 900 MHz power has not been measured. In run 11 the top's power
-check ran before the partition's own run had finished, so it counted no partition current
-(2.9 mW, 0.31% and 0.26%), and those figures are not valid. At 870 MHz the top read 1.135% and
-1.359% at 314 mW.
+The top's power counts each partition with the 39.73 mW of the partition's own run, so the
+partition must be signed off before the top (``make signoff-900``).
 
 The upper bin's top is the frozen top, with the ECO'd partition's GDS and views inside it.
 Flat timing of the 900 MHz hierarchy puts the ``clk_core`` registers at 430.8 ps on average at
@@ -434,9 +432,9 @@ SS, with 49.0 ps of skew, and the ``clk_axi`` registers at 533.5 ps.
 Status
 ------
 
-The base revision is signed off at both levels at 870 MHz (SIGNOFF PASS, run 9), and
-``make handoff-870`` gathers its views. The upper bin's partition is signed off at 900 MHz.
-The upper bin's top met timing as frozen and needed no ECO edit; its sign-off passes every check
-but ``frozen``, which stops on a layout equal to its start and stands as a 'tool:' row, so the
-top's upper bin is not signed off. ``make handoff-900`` gathers the upper bin's views, and both
-folders pass the LEF outline check.
+Release 1.0 is commit 1e4ac01. Its release run (run 13) signed off both revisions at both
+levels from a clean checkout with the release bars: SIGNOFF PASS for ``bin_engine`` and
+``binner`` at 870 MHz and for ``bin_engine_900`` and ``binner_900`` at 900 MHz, and SIGNOFF
+STEPS PASS for the project's own checks. Its figures equal those in the tables above.
+``make handoff-870`` and ``make handoff-900`` gather each revision's views, and both folders
+pass the LEF outline check.

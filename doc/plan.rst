@@ -681,3 +681,15 @@ off at 870 MHz from a clean checkout of that commit. From the freeze on, ``rtl/`
 900 MHz is made from the frozen databases by the timing ECO alone (``eco/``), which may only
 resize cells, swap their threshold voltage and add buffers. A change to the frozen design would
 be a new base revision.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1e4ac01. Its release run (run 13), ``make signoff`` with
+``SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with an empty build folder,
+gave SIGNOFF PASS for ``bin_engine``, ``binner``, ``bin_engine_900`` and ``binner_900`` with the
+release bars, each against its committed record, and SIGNOFF STEPS PASS for the project's own
+checks of both revisions. The base revision runs at 870 MHz and the upper bin at 900 MHz, made
+from the frozen base by a timing ECO that touched 6 partition cells and no top cell. Commits
+after 1e4ac01 change documents only, and a change to a design, constraint, flow or sign-off
+file needs a new release run.

@@ -271,6 +271,56 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 0
      - 7,698.3
      - :doc:`eco_partition`
+   * - 12
+     - binner
+     - sign-off, 1,111.1 ps
+     - +23.0
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+     - :doc:`eco_top`
+   * - 13
+     - bin_engine
+     - release sign-off, 1,149.4 ps
+     - +4.1
+     - 0
+     - +7.7
+     -
+     - 0
+     - 7,698.3
+     - :doc:`release`
+   * - 13
+     - binner
+     - release sign-off, 1,149.4 ps
+     - +24.2
+     - 0
+     - +7.4
+     -
+     - 0
+     - 
+     - :doc:`release`
+   * - 13
+     - bin_engine
+     - release sign-off, 1,111.1 ps
+     - +16.2
+     - 0
+     - +7.6
+     -
+     - 0
+     - 7,698.3
+     - :doc:`release`
+   * - 13
+     - binner
+     - release sign-off, 1,111.1 ps
+     - +23.0
+     - 0
+     - +7.4
+     -
+     - 0
+     - 
+     - :doc:`release`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.

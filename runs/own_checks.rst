@@ -229,27 +229,33 @@ IR drop
 ``ir_sum.py`` reads the drop of each rail from the ``drop/VDD`` and ``drop/VSS`` items of each
 level's ``ir`` check and adds them. A level without the check or without a rail's figure fails.
 
-.. list-table:: Static IR drop (%)
+.. list-table:: Static IR drop (%) in the release run (run 13)
    :header-rows: 1
 
    * - Rail
-     - Partition (``bin_engine.full2``)
-     - Top
-     - Sum
+     - Base partition
+     - Base top
+     - Base sum
+     - Upper-bin partition
+     - Upper-bin top
+     - Upper-bin sum
      - Limit
    * - VDD
      - 0.396
-     - not measured
-     - not known
+     - 1.135
+     - 1.531
+     - 0.409
+     - 1.160
+     - 1.569
      - 2.0
    * - VSS
      - 0.323
-     - not measured
-     - not known
+     - 1.359
+     - 1.682
+     - 0.334
+     - 1.389
+     - 1.722
      - 2.0
-
-The top's run ``binner.full`` stopped before its report, so the sum fails until the top is signed
-off again.
 
 Checks on bad inputs
 --------------------

@@ -1,0 +1,143 @@
+Release run
+===========
+
+Run 13 is the release run of release 1.0. It ran ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit 1e4ac01 with an empty build folder, from 22:40 to 00:55 (2 hours
+15 minutes) on 15 cores with nothing beside it. The build rebuilt the base revision from the
+RTL to GDS and the upper bin from it by the timing ECO, signed off each level's two revisions
+side by side with the release bars, and then ran every own check. The records that the record
+check compares against were current: the base's from run 8 and the upper bin's from run 12.
+The checkout lay beside the locked limits, so the ``lock`` check ran in all four.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS bin_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bin_engine_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS binner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS binner_900: 31 passed; not applicable: antenna, rebuilt, faults
+
+    PASS  record       18 of 18 items passed        (each run, against runs/signoff.csv)
+    PASS  frozen       6 of 6 items passed          (both upper-bin runs)
+    SIGNOFF STEPS PASS
+
+``frozen`` has nothing to judge in the base, ``levels`` has no hardened block inside a
+partition, the kit has no antenna rules, and no run lists a rebuilt view or a fault. The
+partition's DRC deck read 36 of the die's 160 windows and the top's 413 of 2,064, and both
+found no violation in them.
+
+.. list-table:: Sign-off slack by level, mode and corner, in ps (TNS 0 everywhere)
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``bin_engine``, 1,149.4 ps
+     - setup ``func`` / ``shift``
+     - +4.1 / +2,368.3
+     - +81.9 / +2,553.5
+     - +119.9 / +2,649.6
+   * -
+     - hold, both modes
+     - +15.8
+     - +14.3
+     - +7.7
+   * - ``binner``, 1,149.4 ps
+     - setup ``func`` / ``shift``
+     - +24.2 / +2,227.7
+     - +177.7 / +2,449.5
+     - +261.5 / +2,563.8
+   * -
+     - hold, both modes
+     - +33.4
+     - +18.3
+     - +7.4
+   * - ``bin_engine_900``, 1,111.1 ps
+     - setup ``func`` / ``shift``
+     - +16.2 / +2,370.1
+     - +81.5 / +2,552.2
+     - +116.2 / +2,649.3
+   * -
+     - hold, both modes
+     - +17.7
+     - +13.1
+     - +7.6
+   * - ``binner_900``, 1,111.1 ps
+     - setup ``func`` / ``shift``
+     - +23.0 / +2,227.7
+     - +169.0 / +2,449.5
+     - +249.1 / +2,563.8
+   * -
+     - hold, both modes
+     - +33.4
+     - +18.3
+     - +7.4
+
+.. list-table:: Power and static IR drop (``VDD`` / ``VSS``)
+   :header-rows: 1
+
+   * - Revision
+     - Partition
+     - Top
+     - Sum, limit 2%
+     - Power, TT
+   * - Base, 870 MHz
+     - 0.396% / 0.323%
+     - 1.135% / 1.359%
+     - 1.531% / 1.682%
+     - 38.89 mW a partition, 314.0 mW in all
+   * - Upper bin, 900 MHz
+     - 0.409% / 0.334%
+     - 1.160% / 1.389%
+     - 1.569% / 1.722%
+     - 39.73 mW a partition, 320.8 mW in all
+
+Own steps
+---------
+
+Every step passed. Scan shift went through all 8 partition chains and 79 top chains on the
+placed netlists and again on the routed netlists of both revisions (261 chains in all), and the
+four-state reset check passed on the top's RTL (9 controls) and on the placed netlists and the
+routed netlists of both revisions (37 controls).
+
+.. list-table:: Own steps of run 13
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Flat timing, base (``func`` / ``shift``)
+     - setup +37.6 / +2,227.6 ps at SS, +186.0 / +2,450.1 at TT, +268.3 / +2,563.5 at FF;
+       hold +19.7, +12.2 and +3.4 ps; TNS 0; 91,241 endpoints
+   * - Flat timing, upper bin
+     - setup +34.7 / +2,227.6 ps at SS, +179.0 / +2,450.1 at TT, +255.2 / +2,563.5 at FF;
+       hold +18.1, +13.8 and +3.5 ps; TNS 0
+   * - Level checks
+     - no miss at either level of either revision; SLVT 0% in the base, 4 of 21,860 cells in
+       the upper bin's partition, 0 of 30,058 at its top
+   * - IR sums
+     - both rails of both revisions within 2%
+   * - Instances touched by the ECO
+     - partition 6 of 21,869 (0.03%, limit 4%), top 0 of 30,066 (0%, limit 6%)
+   * - Equivalence of the ECO netlists with the frozen ones
+     - proved at both levels
+   * - Cell census of the top
+     - 36,277 cells, 2,402 hold buffers, as frozen
+   * - Notch pins in the DRC windows
+     - five sampled windows lie across the notch edge and hold 92 of the 176 notch pins; the
+       deck's markers within 0.5 um of the edge are 2 of M4.S.5 and 2 of V5.M6.AUX.2, rules
+       that it does not judge
+   * - Hold margins of the top
+     - the tables of *Hold margins of the top* in the plan, unchanged
+   * - Hand-off
+     - both revisions' folders written, and their top LEFs passed the outline check
+
+Step times, from the log's step lines: the partition's synthesis and layout about
+1 minute, its ECO 1 minute, the two partition sign-off runs 38 minutes, the top's layout
+4 minutes, its ECO 1 minute, the two top sign-off runs 85 minutes and the own steps 5 minutes.
+
+Not judged in this run: the DRC deck's windows that it did not sample, and what the notes of
+each check name (typical-only SRAM views, glitch power, ideal supplies at the pins).
