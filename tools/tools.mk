@@ -18,6 +18,9 @@ SDC_CHECK := tools/hooks/sdc_check.sh
 # Layout tool settings that the top's stages source
 LAYOUT_HOOK := tools/hooks/top_layout.tcl
 
+# Layout tool settings that the top's clock tree stage sources
+CTS_HOOK := tools/hooks/top_cts.tcl
+
 # Hold repair pads only the ends that miss its margin
 HOLD_REPAIR_OPTIONS := -hold_missed_only
 
