@@ -40,11 +40,12 @@ bin_engine-views: bin_engine-final
 	done
 
 # Top back end, on the routed partition's abstract and views
-TOP_VIEWS := build/bin_engine/abstract_routed
+TOP_VIEWS := $(PART)/abstract_routed
 TOP_BACKEND_INPUTS := flow/binner/corner_views.tcl flow/common/physical.tcl flow/common/corners.tcl \
   flow/common/figures.tcl $(TOP_SDC) $(TOP_VIEWS)/bin_engine.lef $(TOP_VIEWS)/bin_engine_SS.lib $(TOP_VIEWS)/bin_engine_FF.lib \
   $(TOP_VIEWS)/bin_engine_SS.latency
-TOP_LAYOUT := env PERIOD=$(PERIOD) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" BUILD_DIR=$(TOP) SDC=constraints/binner.func.sdc PART_LEF=$(TOP_VIEWS)/bin_engine.lef \
+TOP_LAYOUT := env PERIOD=$(PERIOD) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" CTS_HOOK=$(CTS_HOOK) BUILD_DIR=$(TOP) \
+  SDC=constraints/binner.func.sdc PART_LEF=$(TOP_VIEWS)/bin_engine.lef \
   PART_LIB_SS=$(TOP_VIEWS)/bin_engine_SS.lib PART_LIB_FF=$(TOP_VIEWS)/bin_engine_FF.lib \
   PART_LATENCY_SS=$(TOP_VIEWS)/bin_engine_SS.latency $(PNR)
 
@@ -53,7 +54,8 @@ TOP_LAYOUT := env PERIOD=$(PERIOD) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" 
 binner-backend: binner-gds
 
 binner-cts: binner-place bin_engine-views
-	@$(STAGE) $(TOP)/5_cts $(TOP)/5_cts.odb -- flow/binner/cts.tcl flow/binner/scan_stitch.tcl flow/binner/clock_stages.tcl $(TOP_BACKEND_INPUTS) $(TOP)/3_place.odb -- \
+	@$(STAGE) $(TOP)/5_cts $(TOP)/5_cts.odb -- flow/binner/cts.tcl flow/binner/scan_stitch.tcl flow/binner/clock_stages.tcl $(CTS_HOOK) \
+	  $(TOP_BACKEND_INPUTS) $(TOP)/3_place.odb -- \
 	  $(TOP_LAYOUT) flow/binner/cts.tcl
 
 binner-route: binner-cts

@@ -30,8 +30,9 @@ top's registers to within 4 ps of the partitions' mean. Ten more at the ``clk_ax
 align that tree with ``clk_core``.
 
 The electrical check of run 7a found ``sp_ready`` on a gate's input: setup
-repair at global route had rebuilt the cone behind it and removed its port buffer. The top
-now sets ``set_opt_config -keep_port_buffers 1`` after ``buffer_ports``.
+repair at global route had rebuilt the cone behind it and removed its port buffer. The top's
+clock tree stage now has the layout tool keep every port buffer through later repairs, right
+after ``buffer_ports`` (``tools/hooks/top_cts.tcl``).
 
 .. list-table:: Flow figures at 1,111 ps (SS for setup, FF for hold)
    :header-rows: 1

@@ -36,8 +36,9 @@ if {[llength $chain_buffers]} {
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Keep those buffers through every later repair. Setup repair at global route rebuilt the
-# cone behind sp_ready and took its buffer out, which left the port on a gate's input.
-set_opt_config -keep_port_buffers 1
+# cone behind sp_ready and took its buffer out, which left the port on a gate's input. The
+# setting is the layout tool's own, and the database keeps it for later stages.
+source $::env(CTS_HOOK)
 
 # Build the scan_en and scan_mode buffer trees. Case analysis holds both at 0, and repair
 # skips constant nets, so it is lifted for one repair of slew, load and fanout. No later
