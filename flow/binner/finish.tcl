@@ -2,13 +2,22 @@
 
 source flow/binner/corner_views.tcl
 read_db $build/6_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # Extract the routed wires, and read them back into each corner
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/final.spef
+}
+
+# Read the constraints on the extracted wires, in sign-off's order. The port budgets take
+# their reference register from the clock arrivals at the time the SDC is read, and read
+# before extraction they showed 9 ps less hold at the slow corner than sign-off's order. The
+# wires are read again afterwards, as sign-off does, because the timer keeps the nets'
+# reduced models from the first arrival that the SDC asks for.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
   read_spef -corner $corner $build/final.spef
 }
