@@ -43,15 +43,20 @@ while [ $round -le "$ROUNDS" ]; do
   previous=$OUT/round$((round - 1))
   mkdir -p "$dir"
 
-  # Choose the changes from the last round's reports
-  python3 eco/pick.py --setup "$previous/sta/SS/setup.rpt" --hold "$previous/sta/SS/hold.rpt" \
+  # Choose the changes from the last round's reports. The pick is kept beside those reports,
+  # so that it is not run again when the list comes out empty and no round follows.
+  reports="$previous/sta/SS/setup.rpt $previous/sta/SS/hold.rpt $previous/sta/TT/hold.rpt $previous/sta/FF/hold.rpt"
+  $STAGE "$previous/pick" "$previous/pick.txt" -- eco/pick.py $reports $CELL_LEFS -- \
+    python3 eco/pick.py --setup "$previous/sta/SS/setup.rpt" --hold "$previous/sta/SS/hold.rpt" \
     --hold "$previous/sta/TT/hold.rpt" --hold "$previous/sta/FF/hold.rpt" \
     $(for lef in $CELL_LEFS; do printf -- '--lef %s ' "$lef"; done) \
-    --setup-target "$SETUP_TARGET" --hold-target "$HOLD_TARGET" --out "$dir/edits.txt" || exit 1
-  if [ ! -s "$dir/edits.txt" ]; then
+    --setup-target "$SETUP_TARGET" --hold-target "$HOLD_TARGET" --out "$previous/pick.txt" || exit 1
+  grep -h "^pick" "$previous/pick.log"
+  if [ ! -s "$previous/pick.txt" ]; then
     rm -rf "$dir"
     break
   fi
+  cp "$previous/pick.txt" "$dir/edits.txt" || exit 1
 
   # Apply them, route, fill and extract
   echo "eco $LEVEL: round $round, $(wc -l < "$dir/edits.txt") edits"
@@ -64,7 +69,10 @@ while [ $round -le "$ROUNDS" ]; do
   $STAGE "$dir/equiv" "$dir/equiv.pass" -- "$OUT/base.v" "$dir/round.v" $EQUIV_ECO -- \
     sh -c "$EQUIV_ECO $dir/equiv_work $OUT/base.v $dir/round.v && touch $dir/equiv.pass" || exit 1
   tail -n 1 "$dir/equiv.log"
-  python3 eco/count_touched.py "$LEVEL" --base "$BASE_DEF" --eco "$dir/round.def" --limit "$TOUCH_LIMIT" || exit 1
+  $STAGE "$dir/count" "$dir/count.pass" -- eco/count_touched.py "$BASE_DEF" "$dir/round.def" -- \
+    sh -c "python3 eco/count_touched.py $LEVEL --base $BASE_DEF --eco $dir/round.def --limit $TOUCH_LIMIT && \
+    touch $dir/count.pass" || exit 1
+  grep -h "^count" "$dir/count.log"
 
   time_round $round "$dir/round.odb" "$dir/round.spef"
   last=$round
@@ -75,13 +83,13 @@ done
 # Keep the last round as the ECO's result, or the frozen base where no round was needed
 if [ $last -eq 0 ]; then
   echo "eco $LEVEL: no round was run, so the frozen base is the result"
-  cp "$BASE_DB" "$OUT/final.odb" && cp "$BASE_DEF" "$OUT/final.def" && cp "$BASE_SPEF" "$OUT/final.spef" && \
-    cp "$OUT/base.v" "$OUT/final.v" || exit 1
+  result="$BASE_DB $BASE_DEF $BASE_SPEF $OUT/base.v"
 else
-  for kind in odb def spef v; do
-    cp "$OUT/round$last/round.$kind" "$OUT/final.$kind" || exit 1
-  done
+  result="$OUT/round$last/round.odb $OUT/round$last/round.def $OUT/round$last/round.spef $OUT/round$last/round.v"
 fi
+set -- $result
+$STAGE "$OUT/result" "$OUT/final.odb" "$OUT/final.def" "$OUT/final.spef" "$OUT/final.v" -- $result -- \
+  sh -c "cp $1 $OUT/final.odb && cp $2 $OUT/final.def && cp $3 $OUT/final.spef && cp $4 $OUT/final.v" || exit 1
 if timing_met $last; then
   echo "eco $LEVEL: round $last meets setup at SS and hold at every corner"
 else
