@@ -125,5 +125,22 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - Notch pins in the DRC windows
      - a stage log given in place of the top's routed DEF
      - ``notch windows: FAIL, no units or no PINS section in build/binner/6_route.log`` and exit 1
+   * - Notch pins in the DRC windows
+     - the routed partition's DEF, whose outline is a rectangle
+     - ``notch windows: FAIL, the DIEAREA of build/bin_engine/final.def is a rectangle, so the
+       outline has no notch`` and exit 1
+   * - Notch pins in the DRC windows
+     - the top's routed DEF with its outline redrawn as the four corners of its bounding box;
+       with ``60O00`` (a letter O) in one corner of the outline; without its ``DIEAREA`` line
+     - ``the DIEAREA of ... is a rectangle of 4 corners, so the outline has no notch``;
+       ``cannot parse the DIEAREA of ...``; ``no DIEAREA in ...``; each with exit 1
+   * - Clock arrival at the port registers
+     - sign-off's parasitics folder that does not exist
+     - ``Error: port_clocks.tcl, 12 STA-1640``, ``port clocks: failed, see
+       build/own/port_clocks.log`` and exit 1
+   * - Clock arrival at the port registers
+     - the routed partition's database in place of the top's
+     - ``Error: binner.func.sdc, 14 STA-7606`` (no ``clk_axi`` port), ``port clocks: failed``
+       and exit 1
 
 Not run on a bad input: the reset check of the partition netlist.

@@ -39,8 +39,15 @@ and the scan and reset checks. Their output goes to ``build/own``.
        losses between them, into ``build/own/hold_margins``; one of the steps of ``signoff``
    * - ``notch-windows``
      - ``scripts/notch_windows.py`` on each top's DRC folder from sign-off and its routed DEF:
-       the windows that the deck sampled across the notch edge, the notch pins inside them and
-       the deck's markers within 0.5 um of the edge; one of the steps of ``signoff``
+       the notch edge from the DEF's outline, the windows that the deck sampled across it, the
+       notch pins inside them and the deck's markers within 0.5 um of the edge; one of the
+       steps of ``signoff``
+   * - ``port-clocks``
+     - ``flow/binner/port_clocks.tcl`` on the top's ``final.odb`` with sign-off's parasitics: the
+       registers that the return and Gaussian data ports reach, whether a clock gate drives
+       them, their clock arrival at SS and FF against the mean of the top's ``clk_core``
+       registers and their worst hold from the ports, into ``build/own/port_clocks.csv``; it
+       is not one of the steps of ``signoff``
    * - ``dft-final``
      - the scan shift simulation through every chain and the four-state reset check, on the
        routed netlists ``build/bin_engine/final.v`` and ``build/binner/final.v`` that sign-off

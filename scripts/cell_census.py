@@ -13,6 +13,9 @@ BUS_BIT = re.compile(r"\[\d+\]")
 
 REPEATER = re.compile(r"^(load_slew|rebuffer|max_length|split|wire)\d+$")
 HOLD = re.compile(r"^hold\d+$")
+
+# Hold buffer classes that are also counted by the unit of their endpoints
+UNIT_KINDS = ("functional: other", "port input to a top register")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 FIXED_REPEATER = re.compile(r"^repeater_(rc\d+|scan)_")
 CLOCK_BUFFER = re.compile(r"^clkbuf_")
@@ -365,7 +368,7 @@ class Census:
         self.left_out = collections.Counter()
         self.repeater_kinds = collections.defaultdict(collections.Counter)
         self.hold_heads = collections.Counter()
-        self.hold_units = collections.Counter()
+        self.hold_units = collections.defaultdict(collections.Counter)
         self.other_examples = collections.defaultdict(list)
         self.how = collections.Counter()
 
@@ -446,7 +449,7 @@ class Census:
         for end in self.netlist.ends(instance, self.transparent):
             kind = self.end_kind(instance, end)
             kinds.add(kind)
-            if kind == "functional: other":
+            if kind in UNIT_KINDS:
                 units.add(unit_of(unescape(end[0])))
         if not kinds:
             kind = "other: no load"
@@ -454,8 +457,8 @@ class Census:
             kind = kinds.pop()
         else:
             kind = "other: mixed endpoints"
-        if kind == "functional: other":
-            self.hold_units[units.pop() if len(units) == 1 else "more than one unit"] += 1
+        if kind in UNIT_KINDS:
+            self.hold_units[kind][units.pop() if len(units) == 1 else "more than one unit"] += 1
         if self.is_chain_head(instance):
             self.hold_heads[kind] += 1
         return kind
@@ -700,9 +703,10 @@ def main():
         say("Hold buffers: chains by endpoint")
         for kind, heads in census.hold_heads.most_common():
             say(f"  {kind:<48}{heads:>8,} chains")
-        say("Hold buffers, functional: other, by the unit of their endpoints")
-        for unit, pairs in census.hold_units.most_common():
-            say(f"  {unit:<48}{pairs:>8,}")
+        for kind in UNIT_KINDS:
+            say(f"Hold buffers, {kind}, by the unit of their endpoints")
+            for unit, pairs in census.hold_units[kind].most_common():
+                say(f"  {unit:<48}{pairs:>8,}")
         say("Repeaters by kind")
         kinds = sorted({kind for counter in census.repeater_kinds.values() for kind in counter})
         say(f"  {'group':<48}" + "".join(f"{kind:>12}" for kind in kinds))

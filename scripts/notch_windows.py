@@ -16,12 +16,49 @@ def fail(message):
     sys.exit(1)
 
 
-def notch_pins(def_path, edge_y, x_from, x_to):
+def read_def(def_path):
     text = open(def_path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units or "\nPINS" not in text:
         fail(f"no units or no PINS section in {def_path}")
-    scale = int(units.group(1))
+    return text, int(units.group(1))
+
+
+def notch_edge(text, scale, def_path):
+    """The notch's horizontal edge, from the DIEAREA polygon: y, x from and x to."""
+    record = re.search(r"^DIEAREA\b([^;]*);", text, re.M)
+    if not record:
+        fail(f"no DIEAREA in {def_path}")
+    body = record.group(1).strip()
+    pairs = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)
+    if not pairs or re.sub(r"\(\s*-?\d+\s+-?\d+\s*\)", "", body).strip():
+        fail(f"cannot parse the DIEAREA of {def_path}: {body[:80]}")
+    points = [(int(x) / scale, int(y) / scale) for x, y in pairs]
+    if len(points) == 2:
+        fail(f"the DIEAREA of {def_path} is a rectangle, so the outline has no notch")
+    left = min(x for x, _ in points)
+    right = max(x for x, _ in points)
+    bottom = min(y for _, y in points)
+    top = max(y for _, y in points)
+
+    # Find the edges that leave the bounding box, which an L has one of each way
+    inner_rows = []
+    inner_columns = []
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if y0 == y1 and y0 not in (bottom, top):
+            inner_rows.append((y0, min(x0, x1), max(x0, x1)))
+        elif x0 == x1 and x0 not in (left, right):
+            inner_columns.append(x0)
+        elif x0 != x1 and y0 != y1:
+            fail(f"the DIEAREA of {def_path} has a slanted edge from ({x0}, {y0}) to ({x1}, {y1})")
+    if not inner_rows and not inner_columns:
+        fail(f"the DIEAREA of {def_path} is a rectangle of {len(points)} corners, so the outline has no notch")
+    if len(inner_rows) != 1 or len(inner_columns) != 1:
+        fail(f"the DIEAREA of {def_path} has {len(points)} corners, not the L of one notch")
+    return inner_rows[0]
+
+
+def notch_pins(text, scale, edge_y, x_from, x_to):
     section = text[text.index("\nPINS"):text.index("END PINS")]
     pins = []
     for record in section.split(";\n"):
@@ -61,19 +98,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--drc", required=True, help="sign-off's drc folder of the top")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--edge-y", type=float, default=60.0)
-    parser.add_argument("--x-from", type=float, default=346.936)
-    parser.add_argument("--x-to", type=float, default=476.936)
     parser.add_argument("--grid", type=float, default=9.94, help="window pitch, to reach the edge above the last via")
     args = parser.parse_args()
 
-    # Read the pins on the notch edge
+    # Find the notch edge in the outline, then the pins on it
     for path in (args.drc, args.def_path):
         if not os.path.exists(path):
             fail(f"{path} is missing")
-    pins = notch_pins(args.def_path, args.edge_y, args.x_from, args.x_to)
+    text, scale = read_def(args.def_path)
+    edge_y, x_from, x_to = notch_edge(text, scale, args.def_path)
+    print(f"notch windows: notch edge at y = {edge_y:.3f} um from x = {x_from:.3f} to {x_to:.3f} um, from the DIEAREA")
+    pins = notch_pins(text, scale, edge_y, x_from, x_to)
     if not pins:
-        fail(f"no pin ends on y = {args.edge_y} between x = {args.x_from} and {args.x_to}")
+        fail(f"no pin ends on y = {edge_y} between x = {x_from} and {x_to}")
     print(f"notch windows: {len(pins)} pins end on the notch edge")
 
     # Find the sampled windows, each by the extent of the vias that its clip holds
@@ -86,7 +123,7 @@ def main():
     # Keep windows whose vias start within one pitch below the edge and reach up to it
     covered = set()
     for name, (left, bottom, right, top) in sorted(boxes.items(), key=lambda item: item[1][0]):
-        if not (bottom <= args.edge_y <= bottom + args.grid + 1.2 and right > args.x_from):
+        if not (bottom <= edge_y <= bottom + args.grid + 1.2 and right > x_from):
             continue
         inside = [pin for pin in pins if left <= pin[2] <= right]
         covered.update(pin[0] for pin in inside)
@@ -103,10 +140,10 @@ def main():
         if len(fields) != 5:
             fail(f"unparsed marker line: {line.strip()}")
         x0, y0, x1, y1 = map(float, fields[1:])
-        if y0 <= args.edge_y + 0.5 and y1 >= args.edge_y - 0.5 and x1 >= args.x_from and x0 <= args.x_to:
+        if y0 <= edge_y + 0.5 and y1 >= edge_y - 0.5 and x1 >= x_from and x0 <= x_to:
             rules[fields[0]] += 1
-    text = ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())) or "none"
-    print(f"notch windows: markers within 0.5 um of the notch edge: {text}")
+    summary = ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())) or "none"
+    print(f"notch windows: markers within 0.5 um of the notch edge: {summary}")
 
 
 if __name__ == "__main__":

@@ -84,3 +84,16 @@ hold-margins:
 	  grep "^hold margins:" $(HOLD_OUT)/$$source.log; \
 	done
 	@python3 scripts/hold_margins.py $(HOLD_OUT)
+
+# Clock arrival at the registers that take the return and Gaussian data ports, against the
+# registers' mean arrival that the port budgets refer to, on sign-off's wires
+PORT_CLOCKS_OUT = $(BUILD)/own/port_clocks.csv
+
+.PHONY: port-clocks
+
+port-clocks:
+	@mkdir -p $(dir $(PORT_CLOCKS_OUT))
+	@env PORT_CLOCKS_OUT=$(PORT_CLOCKS_OUT) PORT_CLOCKS_SPEF_SS=$(HOLD_SIGNOFF)/SS.spef \
+	  PORT_CLOCKS_SPEF_FF=$(HOLD_SIGNOFF)/FF.spef $(HOLD_PNR) flow/binner/port_clocks.tcl > $(BUILD)/own/port_clocks.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/own/port_clocks.log; echo "port clocks: failed, see $(BUILD)/own/port_clocks.log"; exit 1; }
+	@grep "^port clocks:" $(BUILD)/own/port_clocks.log
