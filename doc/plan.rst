@@ -266,6 +266,116 @@ The modes are ``func`` and ``shift``, and each is set by case analysis on ``scan
 the 5 ns tester clock in phase. Capture runs at that clock, so the capture paths are
 functional paths at a longer period and need no separate mode.
 
+Port stages of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two streams enter the top straight into registers. The return ingress holds each return word
+in its corner register (``u_return_ingress.corner_data``, 268 flops at the outer corner) and
+then in its spine-base register (``part_data``, 268 flops), which drives all eight partitions.
+The input skid holds up to two Gaussians in its entries (``u_input_skid.g_entry[0]`` and
+``[1]``, 121 flops each) beside the Gaussian pins. Each of these registers sits behind a clock
+gate of its own.
+
+.. list-table:: Gates of the port stages
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Test enable
+   * - ``u_return_ingress.u_corner_gate``
+     - ``corner_data``, 268
+     - ``rt_valid`` and the ``rt_ready`` flop
+     - ``scan_en``
+   * - ``u_return_ingress.u_spine_gate``
+     - ``part_data``, 268
+     - the corner's valid flop
+     - ``scan_en``
+   * - ``u_input_skid.g_entry[i].u_gate``
+     - ``g_entry[i].value``, 121 each
+     - ``gs_valid``, the ``gs_ready`` flop and the write pointer
+     - ``scan_en``
+
+The ready, valid, pointer and count flops of both units are ungated. In a core reset
+``rt_ready`` and ``gs_ready`` are low, so no gate opens and the data registers, which have no
+reset, keep their values unread. An AXI reset does not reach either unit.
+
+The budgets of both streams (Gaussian 40.05% and return 49.95% of the period as maximum input
+delay, 0 as minimum) are counted from the mean clock arrival of the top's ``clk_core``
+registers. Sign-off's constraints helper names the register nearest that mean as the
+``-reference_pin``, so a path from a port is timed from that register's clock. A port
+register is clocked where its budget assumes when its own clock arrives at the mean. The table
+gives release 1.0's layout on sign-off's wires (``make port-clocks``), as the midpoint of the
+early and late arrival.
+
+.. list-table:: Clock arrival of the port registers, release 1.0
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+     - Worst hold at FF
+   * - mean of the 6,934 ``clk_core`` registers of the top
+     - 442.2 ps
+     - 266.6 ps
+     -
+   * - ``corner_data``, behind its gate
+     - +23.6 ps
+     - +20.8 ps
+     - 8.6 ps
+   * - skid entries, behind their gates
+     - -3.0 ps
+     - +3.8 ps
+     - 25.2 ps
+
+Hold at a port
+^^^^^^^^^^^^^^
+
+The data at a pin may change as the reference register's clock edge arrives, at its early
+arrival, and the port register is checked at its late arrival. The timer credits no common
+path between an input delay's reference register and the capturing register, so the 5%
+derate parts the two by about 10% of the whole latency, 27 ps at FF. On release
+1.0's worst return path at FF (``rt_data[136]`` into ``corner_data[136]``) the reference
+register's early arrival is 247.1 ps and the corner register's late arrival 306.7 ps, no
+common path is credited, and the 8 ps uncertainty and 7.5 ps hold time bring the data's
+required delay to 75.1 ps. The input buffer gives 16.2 ps, so the layout added four hold
+buffers and left 8.6 ps.
+
+A port register at the mean would still need a data delay of about 54 ps at FF: 27 ps of
+derate, 8 ps of uncertainty, 6 to 8 ps of hold time and the route stage's 12 ps margin. The
+input buffer gives some 16 ps, so about three hold buffers on each data bit are the budget's
+own, and the gate's 20.8 ps accounts for one or two more on the return bits. Release 1.0 has 1,888 hold buffers on 392 paths from
+these ports (about 4.8 a path, 1,233 on the return bits and 654 on the Gaussian bits).
+
+Enable timing
+^^^^^^^^^^^^^
+
+A gate's enable is checked at the gate's clock pin, which is on the ungated tree. At SS the
+return enable has the period less the 49.95% budget and the 33 ps uncertainty (542 ps at
+870 MHz, 523 ps at 900 MHz) for the input buffer, an AND with the ``rt_ready`` flop and the
+gate's setup. The Gaussian enable has 656 ps and 633 ps for the same and the pointer's
+decode. Moving a gate up the tree, or replacing it with an enable on the register's data
+input, shortens or lengthens these paths by the change in arrival and by a buffer tree over
+the 268 or 121 data bits.
+
+Scan
+^^^^
+
+In shift mode ``scan_en`` opens every gate through its test enable, and each flop's scan
+multiplexer takes the chain. The port stages' flops are on the top's ``clk_core`` chains like
+any other, and the stitch joins consecutive flops under one leaf. A change that moves these
+registers to other leaves changes their chains' hops, which the route stage's hold repair
+covers.
+
+What was tried
+^^^^^^^^^^^^^^
+
+Four layouts of the top were made to take the port registers to the reference arrival: the
+data registers on enables instead of gates (three RTL variants), and a clock tree step that
+moves each port gate up the tree on the global routes. Each cut the port class, but each left
+the top with more cells than release 1.0, and one moved the hold buffers onto the enable paths.
+The record is in *Port clocking of the top* in ``runs/``, and release 1.0 stays as it is.
+
 Resets
 ------
 
@@ -691,5 +801,8 @@ gave SIGNOFF PASS for ``bin_engine``, ``binner``, ``bin_engine_900`` and ``binne
 release bars, each against its committed record, and SIGNOFF STEPS PASS for the project's own
 checks of both revisions. The base revision runs at 870 MHz and the upper bin at 900 MHz, made
 from the frozen base by a timing ECO that touched 6 partition cells and no top cell. Commits
-after 1e4ac01 change documents only, and a change to a design, constraint, flow or sign-off
-file needs a new release run.
+after 1e4ac01 change documents, the project's own measurements and the flow's reports, and a
+rebuild from them gives both levels' layouts byte-equal to release 1.0's. The attempts at a
+release 1.1 with the port registers clocked at the reference arrival are in *Port stages of
+the top* above. A change to the design, the constraints or a layout stage needs a new release
+run.

@@ -321,6 +321,46 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 0
      - 
      - :doc:`release`
+   * - 14a
+     - binner
+     - route, corner register and skid entries on enables; 36,528 cells
+     - +9.1
+     - 0
+     - +9.9
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14b
+     - binner
+     - route, corner register every cycle, spine and skid on enables; 36,952 cells
+     - +25.5
+     - 0
+     - +8.0
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14c
+     - binner
+     - route, port gates moved up the tree; 36,409 cells
+     - +23.5
+     - 0
+     - +8.2
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14d
+     - binner
+     - route, all three port registers on enables; 37,122 cells
+     - +5.9
+     - 0
+     - +10.5
+     -
+     -
+     -
+     - :doc:`port_clocking`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.
