@@ -42,10 +42,13 @@ assertion and release are both synchronous. The core reset then passes a two-sta
 pipeline in the spine, and every ``clk_core`` register of both levels sees it in the same
 cycle. If edge k is the first rising edge of ``clk_core`` that samples ``rst_core_n`` low,
 every core register is cleared at edge k + 4 and at each edge after it until edge j + 3, where
-j is the first edge that samples the pin high again. The ports in the table are low from edge
-k + 4 until at least edge j + 4. An AXI reset works the same way with two stages: cleared from
-the second rising edge of ``clk_axi`` after the first one that samples ``rst_axi_n`` low, and
-released two AXI edges after the pin is sampled high. The minimum lengths leave one cycle of
+j is the first edge that samples the pin high again. ``gs_ready`` and ``rt_ready`` follow the
+reset line as well as their flops, so they are low from edge k + 3 and no transfer is taken on
+an edge that clears the core. ``sp_valid`` and ``rc<n>_valid`` are low from edge k + 4. All of
+them stay low until at least edge j + 4. An AXI reset works the same way with two stages:
+cleared from the second rising edge of ``clk_axi`` after the first one that samples
+``rst_axi_n`` low, and released two AXI edges after the pin is sampled high. ``axi_awready``,
+``axi_wready`` and ``axi_arready`` drop one AXI edge before the first clearing edge. The minimum lengths leave one cycle of
 margin for a first stage that samples the pin on its edge, and cover the four-phase handshakes
 between the domains.
 

@@ -58,6 +58,12 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - Reset check, top RTL
      - ``sp_valid`` left out of the spill merge's reset
      - ``FATAL: RESET CHECK FAIL: 1 controls unknown after reset``
+   * - Reset check, top RTL, transfers in reset
+     - release 1.0's top RTL, whose ``gs_ready``, ``rt_ready`` and AXI readies come from flops
+       alone
+     - ``gs_ready takes a Gaussian on core edge 424, in reset``, the same for ``rt_ready``, ``AXI
+       takes a request on AXI edge 224, in reset (awready 1, wready 1, arready 0)``, and
+       ``RESET CHECK FAIL: 0 controls unknown after reset, 5 transfers taken in reset``
    * - Cell census of the routed top
      - the base DEF cut after its first 1,200,000 lines
      - ``CELL CENSUS FAIL: DEF stops inside NETS at line 1200000``

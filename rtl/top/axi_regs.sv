@@ -75,6 +75,9 @@ module axi_regs
   write_state_t write_state;
   logic         write_address_full;
   logic         write_data_full;
+  logic         write_address_ready;
+  logic         write_data_ready;
+  logic         read_address_ready;
   logic [10:0]  write_word;
   logic [31:0]  write_data;
   logic [3:0]   write_strobe;
@@ -102,6 +105,12 @@ module axi_regs
   logic [31:0]  setting_data;
   logic [31:0]  threshold_value;
 
+  // readies from flops, and low with the reset line so that no request is taken in the cycle
+  // that clears the slave
+  assign axi_awready = write_address_ready && rst_n;
+  assign axi_wready = write_data_ready && rst_n;
+  assign axi_arready = read_address_ready && rst_n;
+
   // accept AW and W in either order, one write at a time
   assign write_address_take = axi_awvalid && axi_awready;
   assign write_data_take = axi_wvalid && axi_wready;
@@ -113,13 +122,13 @@ module axi_regs
     if (!rst_n) begin
       write_address_full <= 1'b0;
       write_data_full <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
+      write_address_ready <= 1'b0;
+      write_data_ready <= 1'b0;
     end else begin
       write_address_full <= write_address_full_next;
       write_data_full <= write_data_full_next;
-      axi_awready <= !write_address_full_next;
-      axi_wready <= !write_data_full_next;
+      write_address_ready <= !write_address_full_next;
+      write_data_ready <= !write_data_full_next;
     end
   end
 
@@ -309,16 +318,16 @@ module axi_regs
     if (!rst_n) begin
       read_state <= READ_IDLE;
       read_request <= 1'b0;
-      axi_arready <= 1'b0;
+      read_address_ready <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rresp <= OKAY;
       axi_rdata <= '0;
     end else begin
       case (read_state)
         READ_IDLE: begin
-          axi_arready <= 1'b1;
+          read_address_ready <= 1'b1;
           if (axi_arvalid && axi_arready) begin
-            axi_arready <= 1'b0;
+            read_address_ready <= 1'b0;
             read_state <= READ_DECODE;
           end
         end
@@ -350,7 +359,7 @@ module axi_regs
         default: begin
           if (axi_rready) begin
             axi_rvalid <= 1'b0;
-            axi_arready <= 1'b1;
+            read_address_ready <= 1'b1;
             read_state <= READ_IDLE;
           end
         end

@@ -14,6 +14,7 @@ module input_skid (
 );
 
   logic         push;
+  logic         ready;
   logic         write_pointer;
   logic         read_pointer;
   logic [1:0]   count;
@@ -23,7 +24,11 @@ module input_skid (
 
   assign push = gs_valid && gs_ready;
 
-  // occupancy, with the ready taken from a flop
+  // ready from a flop, and low with the reset line so that no Gaussian is taken in the cycle
+  // that clears the skid
+  assign gs_ready = ready && rst_n;
+
+  // occupancy
   always_comb begin
     count_next = count;
     if (push && !head_pop) begin
@@ -39,7 +44,7 @@ module input_skid (
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
-      gs_ready <= 1'b0;
+      ready <= 1'b0;
       head_valid <= 1'b0;
     end else begin
       if (push) begin
@@ -49,7 +54,7 @@ module input_skid (
         read_pointer <= !read_pointer;
       end
       count <= count_next;
-      gs_ready <= (count_next != 2'd2);
+      ready <= (count_next != 2'd2);
       head_valid <= (count_next != 2'd0);
     end
   end

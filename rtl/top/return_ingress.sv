@@ -14,20 +14,24 @@ module return_ingress
   output logic            idle
 );
 
+  logic            ready;
   logic            take;
   logic            corner_valid;
   logic [RT_W-1:0] corner_data;
   logic            corner_clock;
   logic            spine_clock;
 
-  // ready falls only in reset
+  // ready falls only in reset, with the reset line so that no word is taken in the cycle that
+  // clears the ingress
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      rt_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      rt_ready <= 1'b1;
+      ready <= 1'b1;
     end
   end
+
+  assign rt_ready = ready && rst_n;
 
   assign take = rt_valid && rt_ready;
 

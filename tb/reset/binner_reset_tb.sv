@@ -128,6 +128,98 @@ module binner_reset_tb;
     end
   end
 
+  // Transfers taken in reset. Core registers are cleared from the fourth core edge after the
+  // first that samples rst_core_n low, to the third after the first that samples it high; AXI
+  // registers from the second AXI edge after the first that samples rst_axi_n low, to the first
+  // after the first that samples it high. No input handshake may complete on such an edge.
+  logic traffic = 1'b0;
+  longint core_edge = 0;
+  longint axi_edge = 0;
+  longint core_low_edge = -1;
+  longint core_high_edge = -1;
+  longint axi_low_edge = -1;
+  longint axi_high_edge = -1;
+  int taken_in_reset = 0;
+  int core_handshakes = 0;
+  int axi_handshakes = 0;
+
+  always @(posedge clk_core) begin
+    core_edge <= core_edge + 1;
+    if (!rst_core_n && (core_low_edge < 0 || core_high_edge >= core_low_edge)) begin
+      core_low_edge <= core_edge;
+    end
+    if (rst_core_n && core_low_edge >= 0 && core_high_edge < core_low_edge) core_high_edge <= core_edge;
+    if (clk_axi) begin
+      axi_edge <= axi_edge + 1;
+      if (!rst_axi_n && (axi_low_edge < 0 || axi_high_edge >= axi_low_edge)) axi_low_edge <= axi_edge;
+      if (rst_axi_n && axi_low_edge >= 0 && axi_high_edge < axi_low_edge) axi_high_edge <= axi_edge;
+    end
+  end
+
+  function automatic bit core_cleared(longint index);
+    return core_low_edge >= 0 && index >= core_low_edge + 4
+        && (core_high_edge < core_low_edge || index <= core_high_edge + 3);
+  endfunction
+
+  function automatic bit axi_cleared(longint index);
+    return axi_low_edge >= 0 && index >= axi_low_edge + 2
+        && (axi_high_edge < axi_low_edge || index <= axi_high_edge + 1);
+  endfunction
+
+  // Judge at the falling edge each handshake that the next rising edge completes
+  always @(negedge clk_core) begin
+    if (traffic) begin
+      if (core_cleared(core_edge)) begin
+        core_handshakes++;
+        if (gs_valid && gs_ready) begin
+          $error("gs_ready takes a Gaussian on core edge %0d, in reset", core_edge);
+          taken_in_reset++;
+        end
+        if (rt_valid && rt_ready) begin
+          $error("rt_ready takes a return word on core edge %0d, in reset", core_edge);
+          taken_in_reset++;
+        end
+      end
+      if (!clk_axi && axi_cleared(axi_edge)) begin
+        axi_handshakes++;
+        if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)) begin
+          $error("AXI takes a request on AXI edge %0d, in reset (awready %b, wready %b, arready %b)",
+                 axi_edge, axi_awready, axi_wready, axi_arready);
+          taken_in_reset++;
+        end
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    gs_valid <= traffic;
+    rt_valid <= traffic;
+    axi_awvalid <= traffic;
+    axi_wvalid <= traffic;
+    axi_arvalid <= traffic;
+    axi_awaddr <= 13'h1ffc;
+    axi_araddr <= 13'h1ffc;
+    axi_wstrb <= 4'hf;
+  end
+
+  // Hold the named pins low for their minimum lengths in mid-traffic, then run on
+  task automatic reset_in_traffic(bit core, bit axi);
+    int low = 0;
+    @(negedge clk_core);
+    while (clk_axi) @(negedge clk_core);
+    $display("reset bench: %s%s reset in traffic from core edge %0d", core ? "core" : "",
+             core && axi ? " and AXI" : (axi ? "AXI" : ""), core_edge);
+    if (core) rst_core_n = 1'b0;
+    if (axi) rst_axi_n = 1'b0;
+    while (!rst_core_n || !rst_axi_n) begin
+      @(negedge clk_core);
+      low++;
+      if (!rst_core_n && low == 6) rst_core_n = 1'b1;
+      if (!rst_axi_n && low == 8) rst_axi_n = 1'b1;
+    end
+    repeat (16) @(negedge clk_core);
+  endtask
+
   // Start with both pins high, then hold each low for its minimum length
   int core_reset_cycles;
   int axi_reset_cycles;
@@ -175,14 +267,25 @@ module binner_reset_tb;
       @(negedge clk_core);
       if (step % 100 == 0) $display("reset bench: %0d idle cycles checked", step);
     end
+
+    // Offer a transfer on every input handshake, and reset each domain alone, then both
+    traffic = 1'b1;
+    repeat (8) @(negedge clk_core);
+    reset_in_traffic(1'b1, 1'b0);
+    reset_in_traffic(1'b0, 1'b1);
+    reset_in_traffic(1'b1, 1'b1);
+    traffic = 1'b0;
+    $display("reset bench: %0d core and %0d AXI handshakes checked against the reset windows",
+             core_handshakes, axi_handshakes);
     for (int index = 0; index < CONTROLS; index++) begin
       $display("reset bench: %s (%s) known from core edge %0d, unknown in %0d of %0d cycles after release",
                names[index], index < CORE_CONTROLS ? "core" : "axi", last_unknown[index] + 1,
                unknown_after[index], checked[index]);
       if (unknown_after[index] != 0 || checked[index] < check_cycles) failures++;
     end
-    if (failures != 0) begin
-      $fatal(1, "RESET CHECK FAIL: %0d controls unknown after reset", failures);
+    if (failures != 0 || taken_in_reset != 0) begin
+      $fatal(1, "RESET CHECK FAIL: %0d controls unknown after reset, %0d transfers taken in reset",
+             failures, taken_in_reset);
     end
     $display("RESET CHECK PASS: %0d controls known for %0d cycles after reset", CONTROLS, check_cycles);
     $finish;
