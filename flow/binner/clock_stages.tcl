@@ -27,3 +27,125 @@ proc worst_crossing_hold {from to} {
   if {![llength $paths]} { error "clock tree: no path from $from to $to" }
   return [get_property [lindex $paths 0] slack]
 }
+
+# Mid-point of the early and late rising clk_core arrival at a pin, at one corner
+proc core_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin] }
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no rising clk_core arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# List the register clock pins below a clock gate, through the buffers of its branch
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [net_loads $net] {
+      set inst [$pin getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+        lappend found "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $found
+}
+
+# Find the tree buffer that drives a net, or nothing at the root's delay stages and above
+proc tree_driver {net} {
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_*delay_* [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Mean clock arrival of a port gate's registers against the mean of all clk_core registers
+proc port_gate_gap {gate corner reference} {
+  set registers [gated_registers $gate]
+  if {![llength $registers]} { error "clock tree: [$gate getName] clocks no register" }
+  set sum 0.0
+  foreach pin $registers { set sum [expr {$sum + [core_arrival $pin $corner]}] }
+  return [expr {$sum / [llength $registers] - $reference}]
+}
+
+# Port branches: their gates, and their aim as a share of the registers' mean arrival at FF.
+# Sign-off times a port register's late clock edge against the reference register's early one,
+# with no common path credited, and the 5% derate puts 10% of the latency between the two. The
+# return ingress is aimed that much early, because its registers feed only the spine's long
+# wires. The skid's gates stay on the main tree, which clocks them within 4 ps of the mean: on
+# a branch of their own the routed wires clocked them 12 to 16 ps earlier than the global
+# routes' estimate in four layouts, and the quantizer's first stage behind them paid for that
+# in hold buffers.
+set port_branches {
+  return -0.1 {u_return_ingress.u_corner_gate.gate u_return_ingress.u_spine_gate.gate}
+}
+
+# Take a group of port gates off the tree onto a branch of their own, from a root buffer on the
+# given net, which the tree builder then builds out to the gates
+proc port_branch_root {name gates input x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master clkbuf_port_$name]
+  set net [odb::dbNet_create $block clknet_port_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach gate $gates {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} { error "clock tree: no port gate $gate" }
+    [$inst findITerm CLK] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Latest mean arrival of a group's registers against the mean of all clk_core registers
+proc port_branch_gap {gates corner} {
+  set block [ord::get_db_block]
+  set reference [mean_clock_arrival clk_core $corner]
+  set latest ""
+  foreach gate $gates {
+    set gap [port_gate_gap [$block findInst $gate] $corner $reference]
+    if {$latest eq "" || $gap > $latest} { set latest $gap }
+  }
+  return $latest
+}
+
+# Bring a port branch to its aim at one corner with delay stages behind its root buffer: add one
+# while the registers are early by more than the tolerance, take the last one out while they are
+# late by more. Returns the number of stages changed.
+proc balance_port_branch {name gates aim corner tolerance} {
+  set block [ord::get_db_block]
+  set gap [port_branch_gap $gates $corner]
+  set stages 0
+  while {[$block findInst clkbuf_port_${name}_delay_$stages] ne "NULL"} { incr stages }
+  puts [format "clock tree: port branch %s, registers %+.1f ps from the mean at %s, aim %+.1f, %d delay stages" \
+    $name $gap $corner $aim $stages]
+  if {$gap < $aim - $tolerance} {
+    set root [$block findInst clkbuf_port_$name]
+    set net [[$root findITerm Y] getNet]
+    lassign [$root getLocation] x y
+    delay_stage $net [net_loads $net] port_${name}_delay_$stages $x $y
+    return 1
+  }
+  if {$gap > $aim + $tolerance && $stages > 0} {
+    set last [$block findInst clkbuf_port_${name}_delay_[expr {$stages - 1}]]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    foreach pin [net_loads $output] { $pin connect $input }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    return 1
+  }
+  return 0
+}

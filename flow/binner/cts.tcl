@@ -138,6 +138,34 @@ estimate_parasitics -placement
 
 source flow/binner/clock_stages.tcl
 
+# Give the port stages' gates branches of their own from the clock port, ahead of the top tree's
+# root, and delay each branch at its own root until its registers arrive at their aim
+# (port_branches). The delay stages that balance the partitions with the top, below, then
+# delay these branches with the rest of the top. On the main tree the return stream's corner
+# gate sat on a branch that climbed the spine and came back, and its registers were clocked
+# 20.8 ps after the mean at FF.
+set port_nets {}
+set offset -10
+foreach {name share gates} $port_branches {
+  lappend port_nets [port_branch_root $name $gates $core_net [expr {$core_x + $offset * $micron}] \
+    [expr {$core_y + 12 * $micron}]]
+  incr offset 20
+}
+detailed_placement
+clock_tree_synthesis -clk_nets $port_nets -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25 -max_slew 50 -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach {name share gates} $port_branches {
+  set aim [expr {$share * [mean_clock_arrival clk_core FF]}]
+  for {set round 0} {$round < 24} {incr round} {
+    if {![balance_port_branch $name $gates $aim FF 5]} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # Mean slow-corner clock of the partitions' registers: the pins' arrival plus the insertion
 # behind them, which the partition's run writes beside its timing view
 set latency_file [open $::env(PART_LATENCY_SS)]
@@ -196,6 +224,7 @@ while {$stage_count < 24} {
   incr stage_count
 }
 puts [format "clock tree: %d delay buffers at the clk_axi root" $stage_count]
+
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -45,6 +45,24 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts [format "global route: %d delay buffers at the clk_axi root in all" $stage_count]
 
+# Bring the port branches to their aim again on the global routes, which clock deep gated
+# branches some 12 ps later at FF than the placement's estimate
+foreach {name share gates} $port_branches {
+  set aim [expr {$share * [mean_clock_arrival clk_core FF]}]
+  for {set round 0} {$round < 12} {incr round} {
+    global_route -start_incremental
+    set changed [balance_port_branch $name $gates $aim FF 5]
+    detailed_placement
+    global_route -end_incremental -guide_file $build/6_route.guide
+    estimate_parasitics -global_routing
+    if {!$changed} break
+  }
+}
+
+# Count the port budgets from these wires, as sign-off counts them from its own
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 global_route -start_incremental
 repair_design
 
@@ -76,10 +94,18 @@ write_spef $build/6_route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_route.spef
 }
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 puts [format "routed: hold %.1f ps at SS, %.1f ps at FF" [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
 global_route -start_incremental
+puts [format "routed: setup %.1f ps at SS" [worst_slack -max -corner SS]]
+
+# Repair setup on the extracted wires too. The quantizer's long compare and multiply paths run
+# between registers behind different gates, and the skew between those gated branches moved
+# their slack by some 50 ps between two layouts of nearly the same netlist.
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 16 {*}$::env(HOLD_REPAIR_OPTIONS)
 
 # Legalize the new and resized cells alone, so that the rest keep their places
