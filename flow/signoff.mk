@@ -21,7 +21,7 @@ LEVEL_PART_LEF ?= build/bin_engine/abstract_routed/bin_engine.lef
 # ECO. The two revisions' sign-off runs of a level go side by side.
 SIGNOFF_STEPS := bin_engine-backend eco-bin_engine signoff-bin_engine-both binner-backend eco-binner signoff-binner-both \
   dft dft-final dft-eco flat-timing flat-timing-900 level-checks eco-level-checks ir-sum ir-sum-900 eco-count eco-equiv \
-  cell-census notch-windows hold-margins handoff
+  cell-census notch-windows hold-margins port-clocks handoff
 SIGNOFF_REPORTS = $(SIGNOFF_PART_DIR) $(SIGNOFF_TOP_DIR) $(SIGNOFF_900_PART_DIR) $(SIGNOFF_900_TOP_DIR)
 
 # Options of every sign-off run, such as --release

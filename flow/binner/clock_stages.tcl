@@ -89,6 +89,25 @@ set port_branches {
   return -0.1 {u_return_ingress.u_corner_gate.gate u_return_ingress.u_spine_gate.gate}
 }
 
+# The route stage's hold repairs give the registers behind each branch's first gate this much
+# more hold margin than the rest. The return branch clocks the corner register early at FF but
+# only some 2% before the mean at SS, where the derate puts 44 ps between the reference
+# register's early edge and the corner register's late one, so its port paths' hold binds at
+# SS. In run 15 the second routing and the flat timing of the whole hierarchy took 10 ps from
+# them there, and the flat timing missed by 1.4 ps.
+set port_hold_extra 10
+
+# Raise the hold uncertainty, 8 ps in the constraints, at the port registers of each branch
+proc widen_port_hold {} {
+  global port_branches port_hold_extra
+  set block [ord::get_db_block]
+  foreach {name share gates} $port_branches {
+    set pins [gated_registers [$block findInst [lindex $gates 0]]]
+    set_clock_uncertainty -hold [expr {8 + $port_hold_extra}] [get_pins $pins]
+    puts "hold margin: [llength $pins] registers of the $name branch get $port_hold_extra ps more"
+  }
+}
+
 # Take a group of port gates off the tree onto a branch of their own, from a root buffer on the
 # given net, which the tree builder then builds out to the gates
 proc port_branch_root {name gates input x y} {

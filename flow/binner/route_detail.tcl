@@ -73,6 +73,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+widen_port_hold
 repair_timing -setup -setup_margin 5
 
 # Repair hold once, here, with a margin for detailed routing. The first full pass moved the
@@ -96,6 +97,7 @@ foreach corner {SS FF} {
 }
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+widen_port_hold
 puts [format "routed: hold %.1f ps at SS, %.1f ps at FF" [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
