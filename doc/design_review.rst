@@ -4,14 +4,18 @@ Design review
 The plan was reviewed against the specification by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Rows 1 to 7 are the faults of that
-review. Rows 8 to 14 were found later in the plan in the same way. Each fix is now part of
-the plan and of *Ports and registers*.
+review. Rows 8 to 14 were found later in the plan in the same way. Rows 15 to 18 come from the
+review of the port stages' clocking for release 1.1 (*Port stages of the top* in the *Binner
+plan*), and rows 19 to 21 from a second review of its port branch. Both were worked through
+from the specification and the plan alone. Each fix is now part of the
+plan and of *Ports and registers*.
 
 Rows 1 to 7 keep the severity that the review gave them. Of the later rows, a fault that loses
 or corrupts data is rated high and any other fault medium. The last column names the
 testbench run (``test=NAME``) or the layout run that covers the row. Every testbench run named
 here passes in both simulators and in the bench check of each of the four sign-off runs of the
-release run (run 13), and the layout runs are recorded in ``runs/``. The release run rebuilt
+release run of release 1.0 (run 13) and of the four sign-off runs of run 16, and the layout
+runs are recorded in ``runs/``. The release run rebuilt
 both levels' routed layouts equal, byte for byte in DEF, to the frozen ones of run 8, on which
 the layout rows of run 9 were read.
 
@@ -144,3 +148,69 @@ the layout rows of run 9 were read.
      - ``CTRL.COMMIT``, and the load of all settings, the threshold included, at a pass's
        first beat.
      - ``test=config_loads``
+   * - 15
+     - ``gs_ready``, ``rt_ready`` and the AXI readies came from flops alone, so they stayed high
+       in the cycle before the first edge that clears the logic behind them. A Gaussian
+       offered then was taken on that edge, its entry's count was cleared on the same edge,
+       and the word was lost; the same held for a return word and an AXI request.
+     - medium
+     - Each ready is its flop ANDed with its domain's reset line, and the reset timing in
+       *Ports and registers* says when each drops.
+     - ``make reset-check-binner``, which offers a transfer on every input handshake through
+       a core reset, an AXI reset and both, and failed on release 1.0's RTL with five
+       transfers taken in reset; ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``
+   * - 16
+     - The enable timing of the port gates left out the derate and the gate's clock pin, which
+       is read early and arrives ahead of its registers: the return enable has about 465 ps at
+       900 MHz, not 523 ps.
+     - medium
+     - The figures are restated in the plan. The enables need about 160 ps.
+     - sign-off's setup check at SS on the gates' enables, in the sign-off runs of run 16
+   * - 17
+     - The plan called the port paths' last three hold buffers the budget's own, where they
+       come from the reference method crediting no common clock path. The Gaussian bits' 654
+       buffers were more than the skid's 3.8 ps lateness explains.
+     - medium
+     - The plan names the method's pessimism, traces the Gaussian excess to padding on the
+       global routes' estimate, and aims the return ingress's branch at the reference
+       register's early edge.
+     - ``make port-clocks`` and ``make cell-census`` on run 16 (*Port clocking of the top*)
+   * - 18
+     - The reference register is not at the FF mean (6.5 ps before it on release 1.0), and
+       each timing run picks its own, so the flow can repair hold against one reference and
+       sign-off check another.
+     - medium
+     - None in the constraints: the helper that picks it is sign-off's, and the budgets stay
+       as specified. The flow's stages read the constraints after their wires, as sign-off
+       does, and the route stage's margins cover the difference.
+     - ``make hold-margins`` on run 16, which compares the flow's and sign-off's hold by
+       endpoint
+   * - 19
+     - On the port branch the corner register sits only about 1.4% before the mean at SS, not
+       10%, because delay stages slow more from FF to SS than the main tree. Hold of the return
+       bits then binds at SS too, where the plan's margins assumed 32 ps of room.
+     - medium
+     - The route stage repairs hold at both corners, and gives the corner registers 10 ps more
+       hold margin, after run 15's flat timing missed by 1.4 ps at SS on ``rt_data[212]``.
+     - sign-off's hold check at SS, the flat timing (``make flat-timing``) and ``make
+       port-clocks``, on run 16
+   * - 20
+     - The branch can only land late of its aim: the aim was taken once before the branch
+       moved the mean, the partition balance delays the root after it, and the extracted wires
+       clock the branch 8 to 11 ps later than the global routes' estimate.
+     - medium
+     - In part. Delay stages are taken out as well as added, the route stage takes the aim
+       again against the mean on its own estimate, and the plan states where the root sits.
+       Aiming 10 ps earlier on the estimate (run 14l) left the routing of the spine's return
+       nets over the partitions open, so the extraction shift stays, and the branch lands
+       some 10 ps late of its aim.
+     - ``make port-clocks`` on run 16
+   * - 21
+     - The branch changes the top's clock tree, which the specification freezes after netlist
+       freeze.
+     - medium
+     - None: release 1.1 is a new base revision of the top with a netlist freeze of its own
+       (*Netlist freeze* in the *Binner plan*), and the upper bin is made from it by the timing
+       ECO again.
+     - the frozen check of ``binner_900`` against release 1.1's frozen top, in the sign-off
+       runs of run 16

@@ -234,7 +234,11 @@ to the insertion delays in the block's timing model. In mode ``shift`` both pins
 Both resets are active low and may be asserted and released at any time, because the block
 synchronizes them. Hold ``rst_core_n`` low for at least 6 core cycles and ``rst_axi_n`` for at
 least 4 AXI cycles. A reset of one domain alone leaves the other running, with the outcomes
-given in *Ports and registers*.
+given in *Ports and registers*. From release 1.1, ``gs_ready``, ``rt_ready`` and the AXI
+readies follow the block's own reset line as well as their flops, so they drop one edge before
+the first edge that clears the logic behind them, and no transfer is taken in reset. In
+release 1.0 they dropped on that edge, and a transfer offered in the cycle before it was
+taken and lost.
 
 Render cores and their return path must be reset together with ``rst_core_n``, and held until
 no return word for a list sent before the reset can arrive. A return word from before the
@@ -438,3 +442,11 @@ levels from a clean checkout with the release bars: SIGNOFF PASS for ``bin_engin
 STEPS PASS for the project's own checks. Its figures equal those in the tables above.
 ``make handoff-870`` and ``make handoff-900`` gather each revision's views, and both folders
 pass the LEF outline check.
+
+Release 1.1 is not declared yet. Its candidate changes what an integrator sees in two ways: the
+readies in reset (*Clocks and resets* above), and the return stream's input registers, which a
+clock branch of their own clocks some 18 ps before the registers' mean at FF and 8 ps before it
+at SS. The port budgets and their reference, the mean clock arrival of the block's registers,
+are unchanged: flat timing of run 16 puts that mean at 431.5 ps for ``clk_core`` at SS (45.7 ps
+of skew), against 430.8 ps in release 1.0. Its figures are in ``runs/port_clocking.rst``.
+

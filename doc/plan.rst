@@ -285,7 +285,7 @@ gate of its own.
      - Test enable
    * - ``u_return_ingress.u_corner_gate``
      - ``corner_data``, 268
-     - ``rt_valid`` and the ``rt_ready`` flop
+     - ``rt_valid`` and ``rt_ready``
      - ``scan_en``
    * - ``u_return_ingress.u_spine_gate``
      - ``part_data``, 268
@@ -293,22 +293,41 @@ gate of its own.
      - ``scan_en``
    * - ``u_input_skid.g_entry[i].u_gate``
      - ``g_entry[i].value``, 121 each
-     - ``gs_valid``, the ``gs_ready`` flop and the write pointer
+     - ``gs_valid``, ``gs_ready`` and the write pointer
      - ``scan_en``
 
-The ready, valid, pointer and count flops of both units are ungated. In a core reset
-``rt_ready`` and ``gs_ready`` are low, so no gate opens and the data registers, which have no
-reset, keep their values unread. An AXI reset does not reach either unit.
+``gs_ready`` and ``rt_ready`` are their flops ANDed with the core's reset line, so both are low
+from the edge before the first clearing edge of a core reset, no gate opens in reset and no
+transfer is taken on an edge that clears the logic behind the port. The data registers have
+no reset and are read only behind their valid bits. An AXI reset does not reach either unit.
+The AXI readies follow the AXI reset line in the same way.
 
 The budgets of both streams (Gaussian 40.05% and return 49.95% of the period as maximum input
 delay, 0 as minimum) are counted from the mean clock arrival of the top's ``clk_core``
-registers. Sign-off's constraints helper names the register nearest that mean as the
-``-reference_pin``, so a path from a port is timed from that register's clock. A port
-register is clocked where its budget assumes when its own clock arrives at the mean. The table
-gives release 1.0's layout on sign-off's wires (``make port-clocks``), as the midpoint of the
-early and late arrival.
+registers. Sign-off's constraints helper names as the ``-reference_pin`` the register whose
+arrival lies nearest that mean at its worse corner, so the register is not exactly at the mean
+at FF (6.5 ps before it on release 1.0), and each timing run picks it anew on its own wires. The
+flow reads the constraints after the wires at each stage, as sign-off does.
 
-.. list-table:: Clock arrival of the port registers, release 1.0
+Hold at a port
+^^^^^^^^^^^^^^
+
+The data at a pin may change as the reference register's clock edge arrives, at its early
+arrival, and the port register is checked at its late arrival. The timer credits no common
+path between an input delay's reference register and the capturing register, so the 5%
+derate parts the two by about 10% of the whole latency, 27 ps at FF. This is a pessimism of the
+reference method, not of the budget. On release 1.0's worst return path at FF
+(``rt_data[136]`` into ``corner_data[136]``) the reference register's early arrival is
+247.1 ps and the corner register's late arrival 306.7 ps, and the 8 ps uncertainty and 7.5 ps
+hold time bring the data's required delay to 75.1 ps. The input buffer gives 16.2 ps, so the
+layout added four hold buffers and left 8.6 ps.
+
+A port register at the mean would still need a data delay of about 54 ps at FF: 27 ps of
+derate, 8 ps of uncertainty, 6 to 8 ps of hold time and the route stage's 12 ps margin. The
+input buffer gives some 16 ps, which leaves about three hold buffers on each data bit. A port
+register whose late edge meets the reference register's early edge needs about one.
+
+.. list-table:: Clock arrival of the port registers against the mean, release 1.0
    :header-rows: 1
 
    * - Registers
@@ -328,53 +347,64 @@ early and late arrival.
      - +3.8 ps
      - 25.2 ps
 
-Hold at a port
-^^^^^^^^^^^^^^
+Release 1.0 has 1,888 hold buffers on these paths: 1,233 on the return bits, 654 on the
+Gaussian bits and one on another port. The return register's gate, 20.8 ps late, accounts for
+one or two buffers a bit. The Gaussian bits carry more than the skid's arrival asks for,
+because the hold repair pads on the global routes' estimate, which put the gated branch later
+than the routed wires, and a chain on a Gaussian pin serves both entries.
 
-The data at a pin may change as the reference register's clock edge arrives, at its early
-arrival, and the port register is checked at its late arrival. The timer credits no common
-path between an input delay's reference register and the capturing register, so the 5%
-derate parts the two by about 10% of the whole latency, 27 ps at FF. On release
-1.0's worst return path at FF (``rt_data[136]`` into ``corner_data[136]``) the reference
-register's early arrival is 247.1 ps and the corner register's late arrival 306.7 ps, no
-common path is credited, and the 8 ps uncertainty and 7.5 ps hold time bring the data's
-required delay to 75.1 ps. The input buffer gives 16.2 ps, so the layout added four hold
-buffers and left 8.6 ps.
+Port branches
+^^^^^^^^^^^^^
 
-A port register at the mean would still need a data delay of about 54 ps at FF: 27 ps of
-derate, 8 ps of uncertainty, 6 to 8 ps of hold time and the route stage's 12 ps margin. The
-input buffer gives some 16 ps, so about three hold buffers on each data bit are the budget's
-own, and the gate's 20.8 ps accounts for one or two more on the return bits. Release 1.0 has 1,888 hold buffers on 392 paths from
-these ports (about 4.8 a path, 1,233 on the return bits and 654 on the Gaussian bits).
+On the main tree the corner gate hangs on a branch that climbs the spine and comes back to the
+outer corner, and the tree builder balances a gate's register branch only on its estimate. The
+clock tree stage therefore takes the return ingress's two gates off the main tree onto a branch
+of their own (``port_branches`` in ``flow/binner/clock_stages.tcl``). The branch starts at a root
+buffer on the clock port's net, the tree builder builds it out to the two gates, and the stage
+adds or takes out delay stages behind the root until the corner register arrives at its aim on
+the placement's estimate. The delay stages
+that balance the partitions with the top are built next, on the clock port's net in front of
+every load but the partition trunk, so they delay the branch's root with the rest of the top.
+The route stage brings the branch to its aim again on the global routes, before hold is
+repaired.
+
+The aim is the registers' mean at FF less 10% of it, where the corner register's late edge
+meets the reference register's early edge. Both ingress registers share the branch, so the
+corner-to-spine path keeps its clock in common. The spine register drives the partitions'
+return pins, which E0 and E1 have within about 100 um of it, and an earlier clock costs that
+path hold at FF. The aim is judged on the estimate, with a tolerance of 5 ps, and taken against
+the mean once in each flow stage, before the branch moves. The extracted wires clocked the
+branch 8 to 11 ps later than the global routes' estimate in four layouts. Aiming 10 ps earlier
+on that estimate (run 14l) left the routing of two of the spine's return nets over the
+partitions open, so the aim stays as it is. At SS the branch arrives nearer the mean than 10%
+before it, because its delay stages slow more from FF to SS than the main tree, so hold at SS
+also binds on these paths. The route stage repairs it at both corners, and gives the corner
+registers 10 ps more hold uncertainty than the rest (``port_hold_extra``), the loss that the
+second routing and the flat timing took from them at SS in run 15.
+
+The skid's gates stay on the main tree, which clocks them within 4 ps of the mean. On a branch
+of their own, aimed at the mean, the extracted wires clocked them 12 to 16 ps earlier than the
+estimate, and the quantizer's first stage, which they feed on the main tree, paid for that with
+hold buffers (*Port clocking of the top* in ``runs/``).
 
 Enable timing
 ^^^^^^^^^^^^^
 
-A gate's enable is checked at the gate's clock pin, which is on the ungated tree. At SS the
-return enable has the period less the 49.95% budget and the 33 ps uncertainty (542 ps at
-870 MHz, 523 ps at 900 MHz) for the input buffer, an AND with the ``rt_ready`` flop and the
-gate's setup. The Gaussian enable has 656 ps and 633 ps for the same and the pointer's
-decode. Moving a gate up the tree, or replacing it with an enable on the register's data
-input, shortens or lengthens these paths by the change in arrival and by a buffer tree over
-the 268 or 121 data bits.
+A gate's enable is checked at the gate's clock pin, which the reference method reads early,
+against a launch at the reference register's late arrival. At SS, with the 5% derate and the
+gate's pin some 40 ps ahead of its registers, the return enable has about 485 ps at 870 MHz
+and 465 ps at 900 MHz for the input buffer, an AND with ``rt_ready`` and the gate's setup,
+about 160 ps in all. The Gaussian enable has about 573 ps and 550 ps. The return branch clocks
+its gates some 30 ps earlier at SS than the main tree did, which the margin covers. The spine gate's
+enable and the skid's write-pointer decode start at flops and have a whole cycle.
 
 Scan
 ^^^^
 
 In shift mode ``scan_en`` opens every gate through its test enable, and each flop's scan
 multiplexer takes the chain. The port stages' flops are on the top's ``clk_core`` chains like
-any other, and the stitch joins consecutive flops under one leaf. A change that moves these
-registers to other leaves changes their chains' hops, which the route stage's hold repair
-covers.
-
-What was tried
-^^^^^^^^^^^^^^
-
-Four layouts of the top were made to take the port registers to the reference arrival: the
-data registers on enables instead of gates (three RTL variants), and a clock tree step that
-moves each port gate up the tree on the global routes. Each cut the port class, but each left
-the top with more cells than release 1.0, and one moved the hold buffers onto the enable paths.
-The record is in *Port clocking of the top* in ``runs/``, and release 1.0 stays as it is.
+any other, and the stitch joins consecutive flops under one leaf. The return branch changes
+the hops into and out of the ingress's flops, which the route stage's hold repair covers.
 
 Resets
 ------
@@ -771,11 +801,16 @@ analysis. The run with back-to-back one-entry lists (``test=one_entry``) also pr
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit 189f183, the last change under ``rtl/``. The first
-full pass to GDS and sign-off, in its run record, asked for no RTL change: the
-partition signs off as it is, and what the top still misses lies in its layout. From the
-freeze on, a change to ``rtl/`` needs a reason from a report, a review row or a failing test,
-written in its commit message, and CI runs code coverage beside the mutants. The netlist,
+The RTL was frozen in commit 189f183. The first full pass to GDS and sign-off, in its run
+record, asked for no RTL change: the partition signs off as it is, and what the top still
+missed lay in its layout. From the freeze on, a change to ``rtl/`` needs a reason from a report,
+a review row or a failing test, written in its commit message, and CI runs code coverage
+beside the mutants.
+
+For release 1.1 the top's RTL is frozen again at commit 0894a82. Its one change since 189f183
+makes ``gs_ready``, ``rt_ready`` and the three AXI readies follow their domain's reset line,
+because they took a transfer on the edge that cleared the logic behind them (review row 15).
+The partition's RTL is unchanged. The netlist,
 floorplan, pins and clock tree freeze later, at netlist freeze, before the timing ECO of the
 upper bin.
 
@@ -792,6 +827,11 @@ off at 870 MHz from a clean checkout of that commit. From the freeze on, ``rtl/`
 resize cells, swap their threshold voltage and add buffers. A change to the frozen design would
 be a new base revision.
 
+Release 1.1 is such a revision of the top. Its netlist, floorplan, pins and clock tree are
+frozen as the flow builds them at commit 8b6fcdc, with the partition's databases
+unchanged from 5ae344a. The top's outline, pins, partition placements and grid are those of
+release 1.0, and the upper bin's top is made again from the new frozen top by the timing ECO.
+
 Release 1.0
 -----------
 
@@ -800,9 +840,15 @@ Release 1.0 is commit 1e4ac01. Its release run (run 13), ``make signoff`` with
 gave SIGNOFF PASS for ``bin_engine``, ``binner``, ``bin_engine_900`` and ``binner_900`` with the
 release bars, each against its committed record, and SIGNOFF STEPS PASS for the project's own
 checks of both revisions. The base revision runs at 870 MHz and the upper bin at 900 MHz, made
-from the frozen base by a timing ECO that touched 6 partition cells and no top cell. Commits
-after 1e4ac01 change documents, the project's own measurements and the flow's reports, and a
-rebuild from them gives both levels' layouts byte-equal to release 1.0's. The attempts at a
-release 1.1 with the port registers clocked at the reference arrival are in *Port stages of
-the top* above. A change to the design, the constraints or a layout stage needs a new release
-run.
+from the frozen base by a timing ECO that touched 6 partition cells and no top cell.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top alone: the readies that follow the reset line (review row 15), the
+return ingress's clock branch (*Port stages of the top*), setup repair on the routed wires, and
+the top's second ECO round that these bring. Its layouts were signed off with ``--record``
+(run 16), and the records in ``runs/signoff.csv`` are the ones that its release run compares
+against. Release 1.1 is declared when ``make signoff SIGNOFF_FLAGS=--release`` passes on a
+clean checkout of one candidate commit with an empty build folder. Until then release 1.0 is
+the release.
