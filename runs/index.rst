@@ -361,6 +361,156 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      -
      -
      - :doc:`port_clocking`
+   * - 14e
+     - binner
+     - route, port registers 20 ps early, built as skew; 38,064 cells
+     - -1.9
+     - -1.9
+     - +11.7
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14f
+     - binner
+     - route, as 14c, a buffer beside each gate; 23 shorts
+     - 
+     - 
+     - 
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14g
+     - binner
+     - route, both streams on branches, 10% early; 3 shorts
+     - 
+     - 
+     - 
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14h
+     - binner
+     - route, branches behind the partition delay stages; 35,739 cells
+     - +6.5
+     - 0
+     - +9.1
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14i
+     - binner
+     - route, as 14h, the skid at the mean; 35,645 cells
+     - +2.3
+     - 0
+     - +6.2
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14j
+     - binner
+     - route, as 14i, branches from the clock port; 35,638 cells
+     - +19.3
+     - 0
+     - +5.9
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14k
+     - binner
+     - route, as 14j, estimates from the extraction rules; 36,130 cells
+     - +12.0
+     - 0
+     - +9.7
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 14l
+     - binner
+     - route, as 15, aimed 10 ps earlier; 43 violations and an open
+     -
+     -
+     -
+     -
+     - 395
+     -
+     - :doc:`port_clocking`
+   * - 15
+     - binner
+     - route, return branch alone, setup repaired on the routed wires; 35,581 cells
+     - +1.7
+     - 0
+     - +8.5
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 16
+     - binner
+     - route, as 15, 10 ps more hold margin on the return bits; 35,709 cells
+     - +1.7
+     - 0
+     - +12.4
+     -
+     -
+     -
+     - :doc:`port_clocking`
+   * - 15
+     - binner
+     - sign-off with ``--record``, 1,149.4 ps; levels failed, flat hold -1.4 ps at SS
+     - +31.3
+     - 0
+     - +3.4
+     -
+     - 0
+     -
+     - :doc:`port_clocking`
+   * - 15
+     - bin_engine
+     - sign-off again on the new top RTL, 1,149.4 ps; SIGNOFF PASS against its record
+     - +4.1
+     - 0
+     - +7.7
+     -
+     - 0
+     -
+     - :doc:`port_clocking`
+   * - 15
+     - bin_engine_900
+     - sign-off again on the new top RTL, 1,111.1 ps; SIGNOFF PASS against its record
+     - +16.2
+     - 0
+     - +7.6
+     -
+     - 0
+     -
+     - :doc:`port_clocking`
+   * - 16
+     - binner
+     - sign-off with ``--record``, 1,149.4 ps; DRC failed on 1 marker
+     - +43.9
+     - 0
+     - +10.3
+     -
+     - 1
+     -
+     - :doc:`port_clocking`
+   * - 16
+     - binner_900
+     - sign-off with ``--record``, 1,111.1 ps; DRC failed on 1 marker
+     - +34.3
+     - 0
+     - +11.6
+     -
+     - 1
+     -
+     - :doc:`port_clocking`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.

@@ -46,8 +46,8 @@ and the scan and reset checks. Their output goes to ``build/own``.
      - ``flow/binner/port_clocks.tcl`` on the top's ``final.odb`` with sign-off's parasitics: the
        registers that the return and Gaussian data ports reach, whether a clock gate drives
        them, their clock arrival at SS and FF against the mean of the top's ``clk_core``
-       registers and their worst hold from the ports, into ``build/own/port_clocks.csv``; it
-       is not one of the steps of ``signoff``
+       registers and their worst hold from the ports, into ``build/own/port_clocks.csv``; one
+       of the steps of ``signoff``
    * - ``dft-final``
      - the scan shift simulation through every chain and the four-state reset check, on the
        routed netlists ``build/bin_engine/final.v`` and ``build/binner/final.v`` that sign-off

@@ -1,12 +1,14 @@
 Port clocking of the top
 ========================
 
-Release 1.0's top keeps 2,402 hold buffers, 1,888 of them on 392 paths from the return and
-Gaussian data ports into their first registers, and 36,277 cells. Both are above the plan's
-closure aims of fewer than 2,000 hold buffers and about 35,000 cells (*Hold buffers* in
+Release 1.0's top keeps 2,402 hold buffers, 1,888 of them on the paths from the return and
+Gaussian data ports into their first registers, and 36,277 cells, against the plan's closure
+aims of fewer than 2,000 hold buffers and about 35,000 cells (*Hold buffers* in
 :doc:`top_cells`). These registers sit behind clock gates of their own, and the port budgets
-count from the registers' mean clock arrival. Runs 14a to 14d tried to clock them at that
-arrival. Each cut the port class, and none reached the aims, so release 1.0 stays the release.
+count from the registers' mean clock arrival. Runs 14a to 14l tried to clock them where the
+budgets count from. Run 16 is the flow that release 1.1 keeps: the return ingress's two gates
+on a branch of their own, aimed at the reference register's early edge, with 10 ps more hold
+margin on the return bits in the route stage.
 
 Cause
 -----
@@ -36,166 +38,384 @@ return path (``rt_data[136]``) shows where the rest of the padding comes from::
 
 The timer credits no common path between the input delay's reference register and the
 capturing register, so the 5% derate alone parts them by about 27 ps at FF. With the 8 ps
-uncertainty, the hold time and the route stage's 12 ps margin, a port register clocked exactly
-at the mean still needs some three hold buffers a data bit. *Hold at a port* in the *Binner
-plan* derives this. The gates account for one or two buffers a bit on the return stream, about
-a third of the class.
+uncertainty, the hold time and the route stage's 12 ps margin, a port register clocked at the
+mean still needs some three hold buffers a data bit, and one whose late edge meets the
+reference register's early edge needs about one (*Port stages of the top* in the *Binner
+plan*).
 
 Attempts
 --------
 
-Each attempt rebuilt the top from the same partition (its stages did not run again) with the
-flow of this commit, and was judged on the flow's routed extraction. No attempt was signed off.
+Each attempt rebuilt the top from the same partition (its stages did not run again), and was
+judged on the flow's routed extraction, not signed off. Runs 14a to 14k used release 1.0's RTL,
+except 14a, 14b and 14d, whose RTL changes are given.
 
 14a
    ``corner_data`` and the skid entries load by an enable on the ungated clock (a multiplexer
    in front of each flop), and their gates are removed. The spine-base register keeps its gate.
 14b
    ``corner_data`` loads on every cycle, since only the spine-base register reads it, and in
-   the cycle after a take. The spine-base register and the skid entries load by enables. No
-   gate is left in either unit.
+   the cycle after a take. The spine-base register and the skid entries load by enables.
 14c
-   The RTL is release 1.0's. After the tree is built, and again on the global routes before
-   hold repair, the clock tree stage moves each port unit's gate up the tree, one buffer level
-   at a time, while that brings its registers' mean arrival at FF nearer the top's mean.
+   After the tree is built, and again on the global routes, each port gate is moved up the
+   tree, one buffer level at a time, while that brings its registers nearer the mean.
 14d
    All three data registers load by enables, and no gate is left in either unit.
+14e
+   The tree builder is asked for the 780 port-stage registers 20 ps early, built as skew
+   (``-latency_as_skew``).
+14f
+   As 14c, with a buffer beside each moved gate.
+14g
+   Each stream's gates on a branch of their own from a root at the clock port, both aimed at
+   10% of the mean early.
+14h
+   As 14g, the branches rooted behind the delay stages that balance the partitions, and the
+   skid aimed at the mean on the global routes.
+14i
+   As 14h, the skid aimed at the mean at both stages.
+14j
+   As 14i, the branches rooted at the clock port and built before the partitions are
+   balanced.
+14k
+   As 14j, with the route stage's estimates taken from the extraction rules.
+14l
+   Run 15's flow, with the aim taken against the mean in each round, and 10 ps earlier on the
+   global routes' estimate to allow for the extracted wires. Made after run 15.
 
 The testbench passed every run (``make sim``, twelve runs) on the RTL of 14a, 14b and 14d.
 
 .. list-table:: Hold buffers and cells of the routed top (``make cell-census``)
    :header-rows: 1
 
-   * - Class
-     - 1.0 (run 13)
-     - 14a
-     - 14b
-     - 14c
-     - 14d
-   * - port input, return stream
+   * - Run
+     - Port, return
+     - Port, Gaussian
+     - Functional
+     - Other
+     - Hold in all
+     - Cells
+     - Setup, hold (ps)
+   * - 1.0 (13)
      - 1,233
-     - 656 [#both]_
-     - 983
-     - 1,239
-     - 578 [#both]_
-   * - port input, Gaussian stream
      - 654
-     -
-     - 494
-     - 617
-     -
-   * - port input, other
-     - 1
-     -
-     - 0
-     - 3
-     -
-   * - functional, return ingress
-     - 0
-     - 725
-     - 1
-     - 0
-     - 898
-   * - functional, input skid
-     - 0
-     - 104
-     - 132
-     - 0
-     - 44
-   * - functional, other units
      - 318
-     - 167
-     - 241
-     - 414
-     - 199
-   * - scan hops, scan ports and mixed ends
-     - 196
-     - 196
-     - 220
-     - 203
-     - 133
-   * - hold buffers in all
+     - 197
      - 2,402
-     - 1,848
-     - 2,071
-     - 2,476
-     - 1,852
-   * - cells of the top
      - 36,277
+     - 9.8, 8.6
+   * - 14a
+     - 656 [#both]_
+     -
+     - 996
+     - 196
+     - 1,848
      - 36,528
-     - 36,952
-     - 36,409
-     - 37,122
-   * - flow's final setup, hold (ps)
-     - 12.6, 8.4
      - 9.1, 9.9
+   * - 14b
+     - 983
+     - 494
+     - 374
+     - 220
+     - 2,071
+     - 36,952
      - 25.5, 8.0
+   * - 14c
+     - 1,239
+     - 617
+     - 414
+     - 206
+     - 2,476
+     - 36,409
      - 23.5, 8.2
+   * - 14d
+     - 578 [#both]_
+     -
+     - 1,141
+     - 133
+     - 1,852
+     - 37,122
      - 5.9, 10.5
+   * - 14e
+     - 823
+     - 588
+     - 455
+     - 1,207
+     - 3,073
+     - 38,064
+     - -1.9, 11.7
+   * - 14g
+     - 566
+     - 311
+     - 982
+     - 282
+     - 2,141
+     - 36,064
+     - not extracted
+   * - 14h
+     - 485
+     - 590
+     - 557
+     - 252
+     - 1,884
+     - 35,739
+     - 6.5, 9.1
+   * - 14i
+     - 447
+     - 574
+     - 492
+     - 241
+     - 1,754
+     - 35,645
+     - 2.3, 6.2
+   * - 14j
+     - 566
+     - 531
+     - 508
+     - 225
+     - 1,830
+     - 35,638
+     - 19.3, 5.9
+   * - 14k
+     - 430
+     - 628
+     - 926
+     - 228
+     - 2,212
+     - 36,130
+     - 12.0, 9.7
 
-.. [#both] This census run split the port class by unit only for the later attempts, and
-   these two figures count both streams.
+.. [#both] This census run did not yet split the port class by unit, and these two figures
+   count both streams.
 
-.. list-table:: Port registers against the mean arrival (flow's extraction)
+Functional counts the hold buffers on paths between registers, the AXI settings copy
+included. Other counts scan hops, scan ports, render ports and mixed ends. Setup and hold are
+the flow's final figures at 1,111 ps (SS and FF). 14f left 23 shorts after routing, and
+extraction refused it. 14g left three, at scan pins beside its roots at the clock port, and
+was counted on its routed DEF before extraction. 14l left 43 violations beside the 352 notch
+markers, three shorts between the spine's return nets and partitions and an open on
+``rt_data[117]``'s net over them, and extraction refused it.
+
+.. list-table:: Port registers against the mean arrival at FF (flow's extraction), in ps
    :header-rows: 1
 
    * - Registers
      - 1.0
-     - 14a
      - 14b
      - 14c
-     - 14d
-   * - return, SS
-     - +17.9
-     - +14.3
-     - +15.1
-     - +9.2
-     - +7.5
-   * - return, FF
+     - 14e
+     - 14h
+     - 14i
+     - 14j
+     - 14k
+   * - return
      - +16.5
-     - +14.7
      - +9.5
      - +12.8
-     - +15.2
-   * - Gaussian, SS
-     - -4.7
-     - -6.3
-     - -5.5
-     - -25.5
-     - -6.5
-   * - Gaussian, FF
+     - -5.4
+     - -20.2
+     - -21.8
+     - -11.7
+     - -21.4
+   * - Gaussian
      - +2.1
-     - -3.9
      - +1.3
      - -10.4
-     - -2.1
+     - -11.5
+     - -15.2
+     - -15.6
+     - -18.1
+     - +6.5
 
-Ungated, the corner register still arrives 9.5 to 15.2 ps late at FF, because the tree builder
-puts its leaves at the outer corner deep in the tree. The enables' multiplexers add about
-13 ps to each data path, which saves about one hold buffer a bit (14a and 14d against 14b), and
-cost a cell each. The enables bring paths of their own inside the return ingress: the select
-of ``corner_data`` comes from the ``rt_ready`` flop and fans out to 268 multiplexers, and
-``corner_data`` feeds ``part_data``. In 14a and 14d the hold repair on the global routes put 725
-and 898 buffers on paths that end in the return ingress and start at its own flops. The census
-does not split them between the selects and the corner-to-spine paths. After routing, the
-worst hold into ``part_data`` in 14d was 40.9 ps, so that padding followed the global routes'
-estimate of the clock and not the routed tree. In 14c the gates moved on the
-estimate (corner gate to -7.1 ps, skid gates to -3.4 ps at FF), but on the routed wires the
-corner register came out at +12.8 ps, since the moved gate's clock pin now hangs on a long
-wire from a buffer higher in the tree and the gate's own delay rose to 64 ps. The skid
-entries came out early, and the quantizer's stage behind them took 100 more hold buffers.
+What the attempts showed:
 
-Outcome
--------
+* Ungated, the corner register still arrives 9.5 to 15.2 ps late at FF (14a, 14b, 14d), because
+  the tree builder puts its leaves deep in the tree at the outer corner. The enables'
+  multiplexers add about 13 ps to each data path and cost a cell each, and the enable paths
+  from the ingress's own flops took 725 and 898 hold buffers in 14a and 14d.
+* A gate moved up the main tree (14c, 14f) hangs on a long wire from a buffer higher up, and
+  its own delay rose to 64 ps, which undid the move.
+* The tree builder builds requested skew (14e), but it then built the whole top tree some
+  60 ps longer, needed one partition delay stage instead of six, and the render ports took 789
+  hold buffers.
+* Branches of their own (14g to 14k) place the port registers within a few ps of their aim on
+  the estimate that the stage reads. The extracted wires clocked the return branch 8 to 11 ps
+  later and the Gaussian branch 12 to 16 ps earlier than the global routes' estimate. The
+  early skid padded the quantizer's first stage behind it (305 to 790 hold buffers against
+  142), and its own port paths kept their padding, which was made on the estimate.
+* Estimates from the extraction rules (14k) placed the branches within 5 ps, but the AXI
+  crossing then took 607 hold buffers.
 
-14a and 14d bring the hold buffers under 2,000, but the top's cells rise above release 1.0's,
-and more than a third of their hold buffers moved onto the new enable paths rather than
-leaving. No attempt reaches about 35,000 cells. The class is mostly the budget's own padding
-(a minimum input delay of 0 against an unshared clock branch at 5% derate), which no clocking
-of these registers at the mean removes. Release 1.0 stays the release, with its port class
-listed as open.
+Runs 15 and 16
+--------------
 
-Not done: a tree that clocks the port registers early by the derate's spread, so that their
-late arrival meets the reference register's early arrival, and a tree step on the ungated
-leaves of 14b. Neither was tried. The attempts were not signed off, so their setup and hold
-at sign-off and in the flat timing were not measured.
+Run 15 is release 1.1's first candidate: the RTL with the readies that follow the reset line
+(review row 15), the return ingress's two gates on their own branch from the clock port, aimed
+at 10% of the mean early, the skid's gates on the main tree, and setup repaired once more on
+the first routing's extraction.
+
+The ready change moved synthesis, and the first layout of the new netlist, with the skid on a
+branch of its own as in 14j, missed setup by 40.5 ps at 1,111 ps on the quantizer's compare
+paths, launched late from the settings copy's gated branch. The route stage's setup repair on
+the routed wires took that to -16.9 ps, but that layout kept 2,138 hold buffers (605 on the
+skid's port paths and 452 in the quantizer behind it, as in 14h to 14j) and 36,397 cells. With
+the skid back on the main tree, run 15 met setup at +1.7 ps.
+
+Run 15 was signed off at both revisions with ``--record``. Both tops passed every check but
+``levels``, which failed because the partitions' reports predated the RTL change; after the
+partitions were signed off again it passed. The return bits' hold, though, bound at SS: on the
+branch the corner register sits 18.3 ps before the mean at FF but only 7.8 ps before it at SS,
+where the derate puts 44 ps between the reference register's early edge and its late one.
+Sign-off read +3.4 ps there (``rt_data[212]``), where release 1.0 read +33.4 ps, and the flat
+timing of the whole hierarchy missed by 1.4 ps::
+
+    func SS      hold       -1.43  rt_data[212] -> u_return_ingress.corner_data[212]$_DFF_P_/D
+    FLAT TIMING FAIL: 2 misses
+
+On the flow's wires those paths had 8.5 ps after the second routing, so the second routing and
+the flat timing together took some 10 ps from them. Run 16 raises the hold uncertainty on the
+268 corner registers' clock pins by those 10 ps in the route stage's two hold repairs, and
+changes nothing else. The return bits then keep 20.4 ps of SS hold on the flow's wires, for 92
+more hold buffers.
+
+.. list-table:: Runs 15 and 16 against release 1.0 (``make cell-census``)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (run 13)
+     - Run 15
+     - Run 16
+   * - port input, return stream
+     - 1,233
+     - 478
+     - 570
+   * - port input, Gaussian stream
+     - 654
+     - 480
+     - 470
+   * - port input, other
+     - 1
+     - 36
+     - 36
+   * - functional
+     - 318
+     - 334
+     - 337
+   * - scan hops, scan ports and mixed ends
+     - 196
+     - 205
+     - 248
+   * - hold buffers in all
+     - 2,402
+     - 1,533
+     - 1,661
+   * - clock tree cells
+     - 912
+     - 981
+     - 981
+   * - cells of the top
+     - 36,277
+     - 35,581
+     - 35,709
+
+Run 16 was signed off at both revisions with ``--record`` (the partitions' runs of this session
+stand beside them unchanged: ``bin_engine`` and ``bin_engine_900`` passed with their records of
+release 1.0)::
+
+    SIGNOFF PASS bin_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bin_engine_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL binner (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL binner_900 (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, faults, record
+
+Both tops failed on one marker of the DRC deck, in the base layout that both share::
+
+    fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+    perpendicular to the M1 length' at (276.88, 3.10) in binner; stock blocks have none
+
+It lies in the cell ``_23934_`` (XOR2x2), where the router drew two M1 patches beside the via
+of its ``B`` pin on net ``_01679_``. Run 15's layout passed the same deck, which reads 413 of
+the die's 2,064 windows at both runs. Every other check passed, the frozen check of
+``binner_900`` included (logic, clock tree, ports, pins, pin order and outline unchanged). The
+marker is open: release 1.1's release run cannot pass until it is gone.
+
+.. list-table:: Sign-off of run 16 against release 1.0 (run 13), in ps
+   :header-rows: 1
+
+   * - Figure
+     - ``binner`` 1.0
+     - ``binner`` run 16
+     - ``binner_900`` 1.0
+     - ``binner_900`` run 16
+   * - setup, ``func``, SS / TT / FF
+     - +24.2 / +177.7 / +261.5
+     - +43.9 / +192.7 / +274.8
+     - +23.0 / +169.0 / +249.1
+     - +34.3 / +182.9 / +261.1
+   * - setup, ``shift``, SS / TT / FF
+     - +2,227.7 / +2,449.5 / +2,563.8
+     - +2,412.8 / +2,538.3 / +2,616.4
+     - +2,227.7 / +2,449.5 / +2,563.8
+     - +2,413.4 / +2,538.3 / +2,616.4
+   * - hold, both modes, SS / TT / FF
+     - +33.4 / +18.3 / +7.4
+     - +10.3 / +15.2 / +11.6
+     - +33.4 / +18.3 / +7.4
+     - +11.6 / +14.1 / +11.6
+   * - IR drop, VDD / VSS
+     - 1.135% / 1.359%
+     - 1.135% / 1.359%
+     - 1.160% / 1.389%
+     - 1.160% / 1.389%
+   * - power, TT, sustained workload
+     - 314.0 mW
+     - 314.3 mW
+     - 320.8 mW
+     - 321.1 mW
+
+TNS is 0 at every corner and mode. Setup at SS is better at both revisions, and hold at FF is
+better by 4.2 ps. Hold at SS falls from +33.4 to +10.3 ps on the return bits (``rt_data[205]``),
+whose branch sits near the mean at SS. The top's ECO took two rounds and touched 5 of 29,370
+instances (0.02%, against 6%), each round proved equal to the frozen netlist, and the partition's
+ECO is release 1.0's (6 of 21,869).
+
+The project's own checks on run 16 (``make flat-timing``, ``make flat-timing-900``, ``make
+hold-margins``, ``make ir-sum``, ``make ir-sum-900``, ``make level-checks``, ``make
+eco-level-checks``, ``make eco-count``, ``make eco-equiv``, ``make notch-windows``, ``make
+dft-final``, ``make dft-eco``) all passed.
+
+.. list-table:: Flat timing of run 16 against release 1.0, in ps (SS / TT / FF)
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.0
+     - Base run 16
+     - Upper bin 1.0
+     - Upper bin run 16
+   * - setup, ``func``
+     - +37.6 / +186.0 / +268.3
+     - +51.6 / +196.2 / +276.8
+     - +34.7 / +179.0 / +255.2
+     - +21.1 / +187.4 / +263.6
+   * - hold, both modes
+     - +19.7 / +12.2 / +3.4
+     - +7.5 / +11.2 / +10.8
+     - +18.1 / +13.8 / +3.5
+     - +7.2 / +11.1 / +10.8
+
+The flat hold at FF is better by 7.3 ps at both revisions. The upper bin's flat setup at SS is
+13.6 ps below release 1.0's, on the spill output ``sp_data[32]``: its register sits behind the
+spill merge's output gate at 472.6 ps, 41 ps after the mean of all 41,430 ``clk_core``
+registers, and the flat timing counts the output budget from a register inside ``u_part4``.
+The top's own sign-off reads +95.0 ps on the same path. Why the path lost more than 20 ps
+against release 1.0's flat timing, where it was not among the three worst, was not traced. The
+mean arrival of all ``clk_core`` registers at SS is 431.5 ps (45.7 ps of skew), against 430.8 ps
+in release 1.0.
+
+The route stage's hold margins cover every step of the hold-margin table near the margin on
+run 16 (``make hold-margins``): the estimate loses at most 6.6 ps to the first routing at FF
+(12 ps margin), sign-off's extraction takes at most 8.6 ps from the flow's and 9.7 ps from the
+first routing near the margin (16 ps margin), and at SS no endpoint comes within 24 ps of zero
+on the estimate. Release 1.0's 16 endpoints that lost up to 17.9 ps across the second routing
+are gone. The notch check finds the deck's same sampled windows across the notch edge, with
+92 of 176 pins, and near the edge 4 markers of M4.S.5, 2 of M5.S.5 and 8 of V5.M6.AUX.2, all
+rules that stock blocks break too and that the deck does not judge.

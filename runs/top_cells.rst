@@ -208,9 +208,9 @@ every net again from its guides. That took 133 buffers in run 8.
 What stays. 1,888 buffers sit on 392 paths from input ports to the registers that take them,
 mostly ``rt_data`` into the return ingress's corner register and ``gs_data`` into the input skid.
 Their budgets have a minimum input delay of 0 at the registers' mean clock arrival, and these
-registers sit behind their own clock gates, some 40 ps after the mean at the fast corner. This
-is above the aim. Fixing it would need a clock tree that treats these gated port registers
-differently, and that was not tried.
+registers sit behind their own clock gates, the corner register 20.8 ps after the mean at the
+fast corner. This is above the aim. Release 1.1 gives the return ingress's gates a clock branch
+of their own and cuts the class to 1,076 (run 16, :doc:`port_clocking`).
 
 Repeaters and physical cells
 ----------------------------
