@@ -56,18 +56,6 @@ proc gated_registers {gate} {
   return $found
 }
 
-# Find the tree buffer that drives a net, or nothing at the root's delay stages and above
-proc tree_driver {net} {
-  foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal]} continue
-    set inst [$pin getInst]
-    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_*delay_* [$inst getName]]} {
-      return $inst
-    }
-  }
-  return ""
-}
-
 # Mean clock arrival of a port gate's registers against the mean of all clk_core registers
 proc port_gate_gap {gate corner reference} {
   set registers [gated_registers $gate]
@@ -80,8 +68,9 @@ proc port_gate_gap {gate corner reference} {
 # Port branches: their gates, and their aim as a share of the registers' mean arrival at FF.
 # Sign-off times a port register's late clock edge against the reference register's early one,
 # with no common path credited, and the 5% derate puts 10% of the latency between the two. The
-# return ingress is aimed that much early, because its registers feed only the spine's long
-# wires. The skid's gates stay on the main tree, which clocks them within 4 ps of the mean: on
+# return ingress is aimed that much early, and both its gates share the branch, so the path
+# from the corner register to the spine register keeps its clock in common. The skid's gates
+# stay on the main tree, which clocks them within 4 ps of the mean: on
 # a branch of their own the routed wires clocked them 12 to 16 ps earlier than the global
 # routes' estimate in four layouts, and the quantizer's first stage behind them paid for that
 # in hold buffers.
