@@ -828,7 +828,7 @@ resize cells, swap their threshold voltage and add buffers. A change to the froz
 be a new base revision.
 
 Release 1.1 is such a revision of the top. Its netlist, floorplan, pins and clock tree are
-frozen as the flow builds them at commit 8b6fcdc, with the partition's databases
+frozen as the flow builds them at commit cc8679a, with the partition's databases
 unchanged from 5ae344a. The top's outline, pins, partition placements and grid are those of
 release 1.0, and the upper bin's top is made again from the new frozen top by the timing ECO.
 
