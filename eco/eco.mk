@@ -54,7 +54,7 @@ eco-binner-rounds: eco-bin_engine-views
 	@test -f $(TOP)/final.odb || { echo "eco: no frozen top, run make binner-final"; exit 1; }
 	@env $(ECO_ROUND_ENV) LEVEL=binner BASE_DB=$(TOP)/final.odb BASE_SPEF=$(TOP)/final.spef \
 	  BASE_DEF=$(TOP)/final.def OUT=$(ECO_TOP) SDC=constraints/binner.func.sdc SDC_FILES="$(TOP_SDC)" \
-	  PART_VIEWS=$(ECO_PART_VIEWS) TOP_LAYER=M7 ECO_TOP=binner ECO_CLOCKS="'clk_core', 'clk_axi'" \
+	  PART_VIEWS=$(ECO_PART_VIEWS) TOP_LAYER=M7 VIA_IN_PIN=M1 ECO_TOP=binner ECO_CLOCKS="'clk_core', 'clk_axi'" \
 	  ECO_EXTRA_LIBS=$(ECO_PART_VIEWS)/bin_engine_SS.lib \
 	  LEVEL_INPUTS="$(ECO_PART_VIEWS)/bin_engine_SS.lib $(ECO_PART_VIEWS)/bin_engine_TT.lib $(ECO_PART_VIEWS)/bin_engine_FF.lib" \
 	  TOUCH_LIMIT=6 sh eco/rounds.sh

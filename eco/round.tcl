@@ -167,10 +167,15 @@ proc route_violations {report} {
 # Route in detail. Where a changed cell sits among full tracks its pins can stay open, so
 # destroy the signal wires of every standard cell within 2.5 um of each violation and route
 # again, three times at most. Clock nets keep their wires.
+# A level whose route stage keeps vias onto M1 pins inside the pins names M1 in VIA_IN_PIN
 set units [$block getDbUnitsPerMicron]
+set pin_vias {}
+if {[info exists ::env(VIA_IN_PIN)]} {
+  set pin_vias [list -via_in_pin_bottom_layer $::env(VIA_IN_PIN) -via_in_pin_top_layer $::env(VIA_IN_PIN)]
+}
 set attempt 0
 while 1 {
-  detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $out/round.drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer {*}$pin_vias -output_drc $out/round.drc.rpt -verbose 1
   lassign [route_violations $out/round.drc.rpt] violations boxes notch
   puts "round: $violations violations left, and $notch at the notch's edges"
   if {$violations == 0 || $attempt == 3} { break }

@@ -62,7 +62,7 @@ while [ $round -le "$ROUNDS" ]; do
   echo "eco $LEVEL: round $round, $(wc -l < "$dir/edits.txt") edits"
   $STAGE "$dir/round" "$dir/round.odb" "$dir/round.def" "$dir/round.spef" "$dir/round.v" -- \
     $ROUND_INPUTS "$db" "$dir/edits.txt" -- \
-    env ROUND_DIR="$dir" ECO_DB="$db" EDITS="$dir/edits.txt" PERIOD="$PERIOD" SDC="$SDC" $PNR_COMMAND eco/round.tcl || exit 1
+    env ROUND_DIR="$dir" ${VIA_IN_PIN:+VIA_IN_PIN=$VIA_IN_PIN} ECO_DB="$db" EDITS="$dir/edits.txt" PERIOD="$PERIOD" SDC="$SDC" $PNR_COMMAND eco/round.tcl || exit 1
   grep -h "^round:" "$dir/round.log"
 
   # Prove the round against the frozen netlist, and count what the rounds touched so far

@@ -83,8 +83,11 @@ repair_timing -hold -hold_margin 12 {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 global_route -end_incremental -guide_file $build/6_route.guide
 
-# Route in detail on M1 to M7
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/6_route.drc.rpt -verbose 1
+# Route in detail on M1 to M7, with the vias onto M1 pins inside the pins. Vias beside a pin
+# reach it by M1 stubs, whose patches widen the cell's M1 over its V0 (rule V0.M1.AUX.3 of the
+# kit's deck, at one XOR2x2 input in run 16).
+set pin_vias {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 {*}$pin_vias -output_drc $build/6_route.drc.rpt -verbose 1
 
 # Mend the hold ends that detailed routing moved past the margin, on extracted wires
 # A few scan hops between flops on different leaves lose up to 22 ps between the global
@@ -129,7 +132,7 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/6_route.drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 {*}$pin_vias -output_drc $build/6_route.drc.rpt -verbose 1
 
 # Count the violations left, from the router's own report
 set violations 0
