@@ -125,10 +125,13 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 global_route -end_incremental -guide_file $build/6_route.guide
 
-# Route every net again in detail from the guides. Routed around the old wires, the new
-# buffers' pins met other nets' wires on M1, and some 2,500 violations stayed.
+# Route every signal net again in detail from the guides. Routed around the old wires, the new
+# buffers' pins met other nets' wires on M1, and some 2,500 violations stayed. The clock nets
+# keep the wires that the repairs above were timed on: routed again, the return branch's root
+# wire grew from 15 to 21 fF, its registers' clock came later, and the return bits lost up to
+# 24 ps of hold at SS between the first routing and the final wires (run 17).
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
