@@ -445,8 +445,9 @@ pass the LEF outline check.
 
 Release 1.1 is not declared yet. Its candidate changes what an integrator sees in two ways: the
 readies in reset (*Clocks and resets* above), and the return stream's input registers, which a
-clock branch of their own clocks some 18 ps before the registers' mean at FF and 8 ps before it
-at SS. The port budgets and their reference, the mean clock arrival of the block's registers,
-are unchanged: flat timing of run 16 puts that mean at 431.5 ps for ``clk_core`` at SS (45.7 ps
-of skew), against 430.8 ps in release 1.0. Its figures are in ``runs/port_clocking.rst``.
+clock branch of their own clocks some 30 ps before the top's register mean at FF and 27 ps
+before it at SS (run 18, sign-off's wires). The port budgets and their reference, the mean
+clock arrival of the block's registers, are unchanged as a method; flat timing of run 18 puts
+that mean at 426.2 ps for ``clk_core`` at SS (51.4 ps of skew) and 480.7 ps for ``clk_axi``,
+against 430.8 ps and 533.5 ps in release 1.0. Its figures are in ``runs/port_clocking.rst``.
 

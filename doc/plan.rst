@@ -366,21 +366,28 @@ the placement's estimate. The delay stages
 that balance the partitions with the top are built next, on the clock port's net in front of
 every load but the partition trunk, so they delay the branch's root with the rest of the top.
 The route stage brings the branch to its aim again on the global routes, before hold is
-repaired.
+repaired. Its second detailed routing, after the repairs on the extracted wires, routes the
+signal nets again and leaves the clock nets as the first routing drew them, so the clock that
+the repairs were timed on is the one that the layout keeps (run 18).
 
 The aim is the registers' mean at FF less 10% of it, where the corner register's late edge
 meets the reference register's early edge. Both ingress registers share the branch, so the
 corner-to-spine path keeps its clock in common. The spine register drives the partitions'
 return pins, which E0 and E1 have within about 100 um of it, and an earlier clock costs that
 path hold at FF. The aim is judged on the estimate, with a tolerance of 5 ps, and taken against
-the mean once in each flow stage, before the branch moves. The extracted wires clocked the
-branch 8 to 11 ps later than the global routes' estimate in four layouts. Aiming 10 ps earlier
+the mean once in each flow stage, before the branch moves. In four layouts whose second
+routing drew the clock nets again, the extracted wires clocked the branch 8 to 11 ps later than
+the global routes' estimate; run 17 found the cause, the branch's root wire, which the second
+routing drew 6 fF longer. With the clock wires kept (run 18), sign-off's wires clock the
+branch 3.9 ps before its aim at FF. Aiming 10 ps earlier
 on that estimate (run 14l) left the routing of two of the spine's return nets over the
 partitions open, so the aim stays as it is. At SS the branch arrives nearer the mean than 10%
 before it, because its delay stages slow more from FF to SS than the main tree, so hold at SS
 also binds on these paths. The route stage repairs it at both corners, and gives the corner
 registers 10 ps more hold uncertainty than the rest (``port_hold_extra``), the loss that the
-second routing and the flat timing took from them at SS in run 15.
+second routing and the flat timing took from them at SS in run 15. Runs 15 to 17 drew the
+clock nets again in the second routing, which took most of that loss; run 18 keeps them and
+keeps the 10 ps too.
 
 The skid's gates stay on the main tree, which clocks them within 4 ps of the mean. On a branch
 of their own, aimed at the mean, the extracted wires clocked them 12 to 16 ps earlier than the
@@ -734,7 +741,8 @@ Hold margins of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's route stage repairs hold on the global routes with a 12 ps margin, routes in detail,
-extracts, pads the endpoints under 16 ps and routes every net again. The table gives the loss of
+extracts, pads the endpoints under 16 ps and routes every signal net again (from release 1.1
+the clock nets keep their first routing). The table gives the loss of
 hold slack by endpoint (earlier less later, in ps) on run 8's layout, the frozen base top
 (``build/binner``), from the estimate on the flow's guides to the first routing's extraction
 (``6_route.spef``), the final one (``final.spef``) and sign-off's. Near rows keep the endpoints
@@ -828,8 +836,10 @@ resize cells, swap their threshold voltage and add buffers. A change to the froz
 be a new base revision.
 
 Release 1.1 is such a revision of the top. Its netlist, floorplan, pins and clock tree are
-frozen as the flow builds them at commit cc8679a, with the partition's databases
-unchanged from 5ae344a. The top's outline, pins, partition placements and grid are those of
+frozen as the flow builds them at commit 974db17, with the partition's databases
+unchanged from 5ae344a. The top's stages up to the clock tree build the same databases as at
+commit cc8679a; the two commits after it change the route stage alone, which keeps the vias
+onto M1 pins inside the pins and the clock nets' first routing. The top's outline, pins, partition placements and grid are those of
 release 1.0, and the upper bin's top is made again from the new frozen top by the timing ECO.
 
 Release 1.0
@@ -846,9 +856,10 @@ Release 1.1
 -----------
 
 Release 1.1 changes the top alone: the readies that follow the reset line (review row 15), the
-return ingress's clock branch (*Port stages of the top*), setup repair on the routed wires, and
-the top's second ECO round that these bring. Its layouts were signed off with ``--record``
-(run 16), and the records in ``runs/signoff.csv`` are the ones that its release run compares
+return ingress's clock branch (*Port stages of the top*), setup repair on the routed wires,
+vias kept inside M1 pins and the clock nets' first routing kept through the second routing;
+the upper bin's top then needs no ECO round. Its layouts were signed off with ``--record``
+(run 18), and the records in ``runs/signoff.csv`` are the ones that its release run compares
 against. Release 1.1 is declared when ``make signoff SIGNOFF_FLAGS=--release`` passes on a
 clean checkout of one candidate commit with an empty build folder. Until then release 1.0 is
 the release.

@@ -511,6 +511,56 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 1
      -
      - :doc:`port_clocking`
+   * - 17
+     - binner
+     - route, as 16, vias onto M1 pins inside the pins; 35,725 cells
+     - +0.9
+     - 0
+     - +10.1
+     -
+     - 352 (notch pins)
+     -
+     - :doc:`port_clocking`
+   * - 17
+     - binner
+     - sign-off with ``--record``, 1,149.4 ps; SIGNOFF PASS, but flat hold -0.93 ps at SS
+     - +31.9
+     - 0
+     - +8.9
+     -
+     - 0
+     -
+     - :doc:`port_clocking`
+   * - 18
+     - binner
+     - route, as 17, clock nets keep their first routing; 35,725 cells
+     - +13.1
+     - 0
+     - +14.2
+     -
+     - 352 (notch pins)
+     -
+     - :doc:`port_clocking`
+   * - 18
+     - binner
+     - sign-off with ``--record``, 1,149.4 ps; SIGNOFF PASS
+     - +36.8
+     - 0
+     - +8.8
+     -
+     - 0
+     -
+     - :doc:`port_clocking`
+   * - 18
+     - binner_900
+     - sign-off with ``--record``, 1,111.1 ps; SIGNOFF PASS
+     - +23.9
+     - 0
+     - +8.8
+     -
+     - 0
+     -
+     - :doc:`port_clocking`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.

@@ -6,9 +6,10 @@ Gaussian data ports into their first registers, and 36,277 cells, against the pl
 aims of fewer than 2,000 hold buffers and about 35,000 cells (*Hold buffers* in
 :doc:`top_cells`). These registers sit behind clock gates of their own, and the port budgets
 count from the registers' mean clock arrival. Runs 14a to 14l tried to clock them where the
-budgets count from. Run 16 is the flow that release 1.1 keeps: the return ingress's two gates
+budgets count from. Run 18 is the flow that release 1.1 keeps: the return ingress's two gates
 on a branch of their own, aimed at the reference register's early edge, with 10 ps more hold
-margin on the return bits in the route stage.
+margin on the return bits in the route stage (run 16), vias onto M1 pins kept inside the pins
+(run 17), and the clock nets' first routing kept through the second routing (run 18).
 
 Cause
 -----
@@ -419,3 +420,179 @@ on the estimate. Release 1.0's 16 endpoints that lost up to 17.9 ps across the s
 are gone. The notch check finds the deck's same sampled windows across the notch edge, with
 92 of 176 pins, and near the edge 4 markers of M4.S.5, 2 of M5.S.5 and 8 of V5.M6.AUX.2, all
 rules that stock blocks break too and that the deck does not judge.
+
+Runs 17 and 18
+--------------
+
+Run 17 mends run 16's DRC marker at its cause. The router had reached the ``B`` pin of the
+XOR2x2 ``_23934_`` by two vias just off the pin's horizontal bar, with M1 stubs onto it, and the
+patches beside those stubs widened the cell's M1 over its V0. The top's route stage and its ECO
+rounds now route with M1 as the via-in-pin layer, so a via onto an M1 pin stays inside the pin
+where it can. The routed top then has no M1 patch rectangle (127 in run 16), the router's own
+count is unchanged (352, all at the notch's edges), and the same net reaches the pin by one via
+inside its upright bar. The partition's stages and ECO rounds are unchanged; its rounds ran
+again and wrote the same databases.
+
+Run 17's ``binner`` passed sign-off with ``--record`` (DRC included, 413 of 2,064 windows), but
+the flat timing of the base missed SS hold by 0.93 ps on ``rt_data[220]`` into the corner
+register. ``make hold-margins`` put the loss between the first routing's extraction (40.1 ps)
+and the flow's final wires (16.0 ps), on a path with no hold buffer. The data wire barely
+moved (17.6 to 16.6 fF); the clock did. The route stage destroyed every net's wires before its
+second detailed routing, clock nets too, and the return branch's root wire
+(``clknet_port_return_delay_0``) came back at 21.3 fF against 15.0 fF in the first routing
+(run 16: 14.6 to 20.8 fF), which put the corner registers' clock later after the hold repairs
+had been timed on the first one. This is the loss that run 16's extra 10 ps of hold margin had
+been covering. Run 18 keeps the clock nets' wires through the second routing and changes
+nothing else; run 17's ``binner_900`` sign-off was stopped before its DRC deck ended, since run
+18 replaced its layout. Run 18's netlist up to the route stage is run 16's and 17's, and the
+upper bin's ECO needed no round at the top: the frozen base met the ECO's targets at 1,111.1 ps
+(setup +13.2 ps at SS, hold +14.2 ps at FF on the ECO's own timing).
+
+Port registers on sign-off's wires, run 18 (``make port-clocks``)::
+
+    port clocks: SS, 6934 registers on clk_core, mean arrival 433.0 ps
+    port clocks: SS, gaussian_gated    242 registers, mean 429.6 ps (428.6 to 430.8), -3.4 ps from the mean, hold 56.4 ps
+    port clocks: SS, return_gated      268 registers, mean 406.0 ps (402.4 to 408.3), -26.9 ps from the mean, hold 29.0 ps
+    port clocks: FF, 6934 registers on clk_core, mean arrival 261.2 ps
+    port clocks: FF, gaussian_gated    242 registers, mean 256.9 ps (255.7 to 258.1), -4.3 ps from the mean, hold 18.0 ps
+    port clocks: FF, return_gated      268 registers, mean 231.2 ps (228.1 to 233.2), -30.0 ps from the mean, hold 25.8 ps
+
+The corner register now sits 3.9 ps before its aim at FF (the mean less 10%, 235.1 ps), where
+runs 15 to 17 left it 8 to 11 ps after it.
+
+.. list-table:: Run 18 against release 1.0 and run 16 (``make cell-census``)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (run 13)
+     - Run 16
+     - Run 18
+   * - port input, return stream
+     - 1,233
+     - 570
+     - 568
+   * - port input, Gaussian stream
+     - 654
+     - 470
+     - 470
+   * - port input, other
+     - 1
+     - 36
+     - 36
+   * - functional
+     - 318
+     - 337
+     - 341
+   * - scan hops, scan ports and mixed ends
+     - 196
+     - 248
+     - 262
+   * - hold buffers in all
+     - 2,402
+     - 1,661
+     - 1,677
+   * - cells of the top
+     - 36,277
+     - 35,709
+     - 35,725
+
+
+Run 18 was signed off at both revisions with ``--record`` (``binner`` in 62 minutes, then
+``binner_900`` beside it; the partitions' runs of run 16 stand unchanged)::
+
+    SIGNOFF PASS binner: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS binner_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The DRC deck found no judged marker in either top (413 of 2,064 windows; 157,217 and 157,225
+markers of rules that stock blocks break too). The upper bin's frozen check passed with no
+instance touched.
+
+.. list-table:: Sign-off of run 18 against release 1.0 (run 13), in ps
+   :header-rows: 1
+
+   * - Figure
+     - ``binner`` 1.0
+     - ``binner`` run 18
+     - ``binner_900`` 1.0
+     - ``binner_900`` run 18
+   * - setup, ``func``, SS / TT / FF
+     - +24.2 / +177.7 / +261.5
+     - +36.8 / +184.0 / +268.1
+     - +23.0 / +169.0 / +249.1
+     - +23.9 / +175.3 / +255.1
+   * - setup, ``shift``, SS / TT / FF
+     - +2,227.7 / +2,449.5 / +2,563.8
+     - +2,401.7 / +2,525.6 / +2,603.9
+     - +2,227.7 / +2,449.5 / +2,563.8
+     - +2,401.7 / +2,525.6 / +2,603.9
+   * - hold, both modes, SS / TT / FF
+     - +33.4 / +18.3 / +7.4
+     - +29.1 / +23.2 / +8.8
+     - +33.4 / +18.3 / +7.4
+     - +29.1 / +23.2 / +8.8
+   * - IR drop, VDD / VSS
+     - 1.135% / 1.359%
+     - 1.135% / 1.359%
+     - 1.160% / 1.389%
+     - 1.160% / 1.389%
+   * - power, TT, sustained workload
+     - 314.0 mW
+     - 314.3 mW
+     - 320.8 mW
+     - 321.1 mW
+
+TNS is 0 at every corner and mode. The project's own checks on run 18 (``make flat-timing``,
+``make flat-timing-900``, ``make hold-margins``, ``make ir-sum``, ``make ir-sum-900``, ``make
+level-checks``, ``make eco-level-checks``, ``make eco-count``, ``make eco-equiv``, ``make
+notch-windows``, ``make dft-final``, ``make dft-eco``, ``make cell-census``, ``make
+port-clocks``) all passed. The notch check finds 92 of 176 notch pins in the deck's sampled
+windows, and near the edge only markers of M5.S.5 (4) and V5.M6.AUX.2 (8), rules that stock
+blocks break too.
+
+.. list-table:: Flat timing of run 18 against release 1.0, in ps (SS / TT / FF)
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.0
+     - Base run 18
+     - Upper bin 1.0
+     - Upper bin run 18
+   * - setup, ``func``
+     - +37.6 / +186.0 / +268.3
+     - +34.5 / +189.3 / +270.9
+     - +34.7 / +179.0 / +255.2
+     - +11.7 / +180.6 / +258.8
+   * - hold, both modes
+     - +19.7 / +12.2 / +3.4
+     - +19.6 / +18.7 / +8.8
+     - +18.1 / +13.8 / +3.5
+     - +19.7 / +18.7 / +8.8
+
+Hold is as good as release 1.0's or better at every corner of both revisions: the return bits
+keep +19.6 ps at SS where run 17 missed by 0.93 ps. Setup at SS is 3.1 ps below release 1.0's
+at the base and 23.0 ps below it at the upper bin, both on the spill output ``sp_data[32]``::
+
+    471.2   u_spill_merge.sp_data[32]$_DFF_P_/CLK, behind the spill merge's output gate, late
+    119.5   QN, then four minimum-size inverters (INVx1, INVx2, INVx1, INVx2; slews to 138 ps)
+     68.6   output11473/Y (BUFx2), to the port at 1,011.4
+    390.0   reference register in u_part0, early, plus the period, less 33.0 uncertainty
+    445.0   output external delay at 1,111.1 ps
+     11.65  slack (MET)
+
+Release 1.0's layout drove the same output through a BUFx3, an INVx3 and a BUFx3, and the path
+was not among the flat timing's worst (those began at +34.7 ps). Runs 16 and 18, whose netlists
+are the same up to the route stage, drive it through the four inverters above; run 16's flat
+timing read +21.1 ps on it at the upper bin, and run 18, whose clock wires are the first
+routing's, reads +11.65 ps. Where the inverters came from (synthesis of the new RTL or a repair)
+was not traced. The flow repairs setup against
+the top's own constraints, on which the path is not critical: the upper bin's ECO, timing the
+top on sign-off's wires, lists 15 paths down to +30.0 ps at SS and this path is not among them.
+The flat timing counts the output budget from a partition register that arrives early, and
+reads it 18 ps or more lower. The cause is found; the path is not mended in release 1.1, and it
+is listed in the README.
+
+The route stage's hold margins cover every step of the hold-margin table near the margin on run
+18 (``make hold-margins``): at FF the estimate loses at most 7.1 ps to the flow's wires and 6.4
+ps to the first routing (12 ps margin), and sign-off's extraction takes at most 6.7 ps from the
+flow's wires and 12.9 ps from the first routing near the margin (16 ps margin); at SS no
+endpoint comes within 24 ps of zero on the estimate or 28 ps on the first routing.
