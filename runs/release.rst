@@ -7,7 +7,8 @@ clean checkout of commit 1e4ac01 with an empty build folder, from 22:40 to 00:55
 RTL to GDS and the upper bin from it by the timing ECO, signed off each level's two revisions
 side by side with the release bars, and then ran every own check. The records that the record
 check compares against were current: the base's from run 8 and the upper bin's from run 12.
-The checkout lay beside the locked limits, so the ``lock`` check ran in all four.
+The checkout lay beside the locked limits, so the ``lock`` check ran in all four. Run 19, the
+release run of release 1.1, is in its own section at the end.
 
 Verdicts
 --------
@@ -138,6 +139,65 @@ routed netlists of both revisions (37 controls).
 Step times, from the log's step lines: the partition's synthesis and layout about
 1 minute, its ECO 1 minute, the two partition sign-off runs 38 minutes, the top's layout
 4 minutes, its ECO 1 minute, the two top sign-off runs 85 minutes and the own steps 5 minutes.
+
+Not judged in this run: the DRC deck's windows that it did not sample, and what the notes of
+each check name (typical-only SRAM views, glitch power, ideal supplies at the pins).
+
+Release 1.1 (run 19)
+--------------------
+
+Run 19 is the release run of release 1.1. It ran ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit 860f27e with an empty build folder, from 11:53 to 13:54 (2 hours 1 minute)
+on 15 cores with nothing beside it. The records that the record check compares against were
+current: the partitions' from release 1.0 and the tops' from run 18. The checkout lay beside the
+locked limits, and the ``lock`` check passed in all four.
+
+::
+
+    SIGNOFF PASS bin_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bin_engine_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS binner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS binner_900: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF STEPS PASS
+
+.. list-table:: Sign-off slack of run 19 by level, mode and corner, in ps (TNS 0 everywhere)
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``bin_engine``, 1,149.4 ps
+     - setup ``func`` / ``shift``; hold
+     - +4.1 / +2,368.3; +15.8
+     - +81.9 / +2,553.5; +14.3
+     - +119.9 / +2,649.6; +7.7
+   * - ``binner``, 1,149.4 ps
+     - setup ``func`` / ``shift``; hold
+     - +36.8 / +2,401.7; +29.1
+     - +184.0 / +2,525.6; +23.2
+     - +268.1 / +2,603.9; +8.8
+   * - ``bin_engine_900``, 1,111.1 ps
+     - setup ``func`` / ``shift``; hold
+     - +16.2 / +2,370.1; +17.7
+     - +81.5 / +2,552.2; +13.1
+     - +116.2 / +2,649.3; +7.6
+   * - ``binner_900``, 1,111.1 ps
+     - setup ``func`` / ``shift``; hold
+     - +23.9 / +2,401.7; +29.1
+     - +175.3 / +2,525.6; +23.2
+     - +255.1 / +2,603.9; +8.8
+
+Own steps of run 19: every step passed (the list under ``SIGNOFF STEPS PASS``
+above, 22 steps and the four fresh-report checks). The record check passed in all four runs (17
+and 18 items) and the frozen check in both upper-bin runs (6 of 6). The partitions' and the
+top's routed DEFs came out equal to those of run 18 and the partitions' to release 1.0's, so
+the figures of run 18 in :doc:`port_clocking` (flat timing, census, hold margins, port clocks)
+are this run's too. Power is 314.3 mW at the base and 321.1 mW at the upper bin; IR drop sums
+to 1.531% / 1.682% and 1.569% / 1.722%. Step times: the partitions' build and ECO 2 minutes,
+their two sign-off runs 37 minutes, the top's layout 4 minutes and its ECO 1 minute, the two
+top sign-off runs 74 minutes, and the own steps 4 minutes.
 
 Not judged in this run: the DRC deck's windows that it did not sample, and what the notes of
 each check name (typical-only SRAM views, glitch power, ideal supplies at the pins).
