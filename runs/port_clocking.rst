@@ -583,13 +583,46 @@ Release 1.0's layout drove the same output through a BUFx3, an INVx3 and a BUFx3
 was not among the flat timing's worst (those began at +34.7 ps). Runs 16 and 18, whose netlists
 are the same up to the route stage, drive it through the four inverters above; run 16's flat
 timing read +21.1 ps on it at the upper bin, and run 18, whose clock wires are the first
-routing's, reads +11.65 ps. Where the inverters came from (synthesis of the new RTL or a repair)
-was not traced. The flow repairs setup against
+routing's, reads +11.65 ps. The flow repairs setup against
 the top's own constraints, on which the path is not critical: the upper bin's ECO, timing the
 top on sign-off's wires, lists 15 paths down to +30.0 ps at SS and this path is not among them.
 The flat timing counts the output budget from a partition register that arrives early, and
 reads it 18 ps or more lower. The cause is found; the path is not mended in release 1.1, and it
 is listed in the README.
+
+Where the inverters came from was traced afterwards on run 18's stage databases, from the port
+back to the register at each stage:
+
+.. list-table:: Drivers of ``sp_data[32]`` by stage, run 18 (port first)
+   :header-rows: 1
+
+   * - Stage
+     - Cells from the port back to the register's QN
+   * - floorplan (synthesis netlist)
+     - ``_21712_`` INVx1
+   * - placement, after its setup repair
+     - ``rebuffer5364`` INVx3, ``rebuffer10242`` INVx2, ``rebuffer10241`` INVx2,
+       ``rebuffer5362`` INVx2, ``_21712_`` INVx1
+   * - clock tree, after its setup repair, and every later stage
+     - ``output11473`` BUFx2, ``rebuffer5364`` INVx2, ``rebuffer10242`` INVx1,
+       ``rebuffer10241`` INVx2, ``rebuffer5362`` INVx1, ``_21712_`` INVx1
+
+Synthesis drove the port through one inverter. The placement stage's setup repair rebuffered it
+with four inverters, sized for the port's load. The clock tree stage then put its own port
+buffer in front of the port (``buffer_ports``), so the inverters no longer saw the port's load,
+and that stage's setup repair, which sizes all cells together for slack and area, sized three of
+the four down (its log: 10,678 cells resized, 2,790 of them down, "most of these are on paths
+that met"). On the top's own constraints the path then met by over 30 ps, so no later repair
+sized them up again. Neither step is wrong by its own constraints; the flat timing's earlier
+reference register is what makes the path bind.
+
+Hold at SS at the top is +29.1 ps in run 18, 4.3 ps below release 1.0's +33.4 ps, on
+``rt_data[220]`` into ``u_return_ingress.corner_data[220]``. The cause is the change itself: in
+release 1.0 that bit ran through its port buffer and four BUFx4 hold buffers, and in run 18 it
+runs through its port buffer alone, since its register is now clocked where the budget assumes.
+At SS the register is clocked 41.3 ps after the reference register's early edge, and the path's
+delay of 70 ps covers that with 29.1 ps to spare. Release 1.0's worst SS hold, +33.4 ps, was a
+scan input into the spill merge's skid, not a return bit.
 
 The route stage's hold margins cover every step of the hold-margin table near the margin on run
 18 (``make hold-margins``): at FF the estimate loses at most 7.1 ps to the flow's wires and 6.4
