@@ -444,7 +444,7 @@ STEPS PASS for the project's own checks. Its figures equal those in the tables a
 pass the LEF outline check.
 
 Release 1.1 is commit 860f27e, signed off at both levels of both revisions by its release run
-(run 19) with SIGNOFF STEPS PASS; release 1.0 is the earlier release. Release 1.1 changes what
+(run 20, and run 19 before it) with SIGNOFF STEPS PASS; release 1.0 is the earlier release. Release 1.1 changes what
 an integrator sees in two ways: the
 readies in reset (*Clocks and resets* above), and the return stream's input registers, which a
 clock branch of their own clocks some 30 ps before the top's register mean at FF and 27 ps

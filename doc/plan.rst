@@ -860,7 +860,8 @@ return ingress's clock branch (*Port stages of the top*), setup repair on the ro
 vias kept inside M1 pins and the clock nets' first routing kept through the second routing;
 the upper bin's top then needs no ECO round. Its layouts were signed off with ``--record``
 (run 18), and the records in ``runs/signoff.csv`` are the ones that its release run compares
-against. Release 1.1 is commit 860f27e. Its release run (run 19), ``make signoff`` with
+against. Release 1.1 is commit 860f27e. Its release run (run 20, started at the beginning of a
+session, and run 19 before it with the same figures), ``make signoff`` with
 ``SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with an empty build folder, gave
 SIGNOFF PASS for ``bin_engine``, ``binner``, ``bin_engine_900`` and ``binner_900`` with the
 release bars, each against its committed record, and SIGNOFF STEPS PASS. Release 1.0 is the

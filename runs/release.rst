@@ -201,3 +201,33 @@ top sign-off runs 74 minutes, and the own steps 4 minutes.
 
 Not judged in this run: the DRC deck's windows that it did not sample, and what the notes of
 each check name (typical-only SRAM views, glitch power, ideal supplies at the pins).
+
+Release 1.1 again (run 20)
+--------------------------
+
+Run 19 began 58 minutes into its session, after a layout and a record run. Run 20 repeats the
+release run of the same commit from the start of a session: ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clean checkout of commit 860f27e with an empty build
+folder, started 33 seconds into the session at 14:34 and ended at 16:29 (1 hour 56 minutes), on
+15 cores with nothing beside it. The checkout lay beside the locked limits, testbench and cases,
+and the ``lock`` check passed in all four runs.
+
+::
+
+    SIGNOFF PASS bin_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bin_engine_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS binner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS binner_900: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF STEPS PASS
+
+Every slack, power and IR figure of the four sign-off reports equals run 19's in the table
+above, and the routed DEFs of both partitions and both tops came out byte-equal to run 19's (the
+GDS files, compared record by record, differ only in the dates of their library and structure
+headers). The record check passed in all four runs
+(17 and 18 items), the frozen check in both upper-bin runs (6 of 6), and every own step passed
+(22 steps and the four fresh-report checks). Step times, read from the files' times: the
+partitions' build and ECO 1 minute, their two sign-off runs 33 minutes, the top's layout 4
+minutes and its ECO 1 minute, the two top sign-off runs 73 minutes, and the own steps 5 minutes.
+
+Not judged in this run: the DRC deck's windows that it did not sample, and what the notes of
+each check name (typical-only SRAM views, glitch power, ideal supplies at the pins).
