@@ -110,8 +110,8 @@ eco-level-checks-binner:
 	  $(foreach lef,$(LEVEL_CELL_LEFS) $(ECO_PART_VIEWS)/bin_engine.lef,--lef $(lef)) --flow flow/binner
 
 # Sign-off of the upper bin at both levels
-SIGNOFF_900_PART_DIR ?= build/signoff/bin_engine_900.full
-SIGNOFF_900_TOP_DIR ?= build/signoff/binner_900.full
+SIGNOFF_900_PART_DIR ?= $(BUILD)/signoff/bin_engine_900.full
+SIGNOFF_900_TOP_DIR ?= $(BUILD)/signoff/binner_900.full
 SIGNOFF_900_JOBS ?= 4
 
 # Options of the upper bin's sign-off runs alone, such as --record
@@ -123,7 +123,13 @@ FLAT_900_PERIOD = $(shell sed -n 's/.*PERIOD *= *"\([0-9.]*\)".*/\1/p' signoff/b
 signoff-bin_engine_900: eco-bin_engine
 	signoff run signoff/bin_engine_900.toml -j $(SIGNOFF_900_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_900_FLAGS) --out $(SIGNOFF_900_PART_DIR)
 
-signoff-binner_900: eco-binner
+# The upper bin's top is described by the base's description with the upper bin's clock targets
+UPPER_BIN_DESIGN := $(BUILD)/designs/binner_900.json
+$(UPPER_BIN_DESIGN): designs/binner.json signoff/binner_900.limits.toml scripts/upper_bin_design.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/upper_bin_design.py --base designs/binner.json --limits signoff/binner_900.limits.toml --out $@
+
+signoff-binner_900: eco-binner $(UPPER_BIN_DESIGN)
 	signoff run signoff/binner_900.toml -j $(SIGNOFF_900_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_900_FLAGS) --out $(SIGNOFF_900_TOP_DIR)
 
 # Time the whole upper-bin hierarchy flat, every partition placement at every corner and mode

@@ -1,9 +1,9 @@
 # Sign-off of both levels and the project's own checks
 
-SIGNOFF_PART_DIR ?= build/signoff/bin_engine.full
-SIGNOFF_TOP_DIR ?= build/signoff/binner.full
+SIGNOFF_PART_DIR ?= $(BUILD)/signoff/bin_engine.full
+SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/binner.full
 SIGNOFF_JOBS ?= 6
-OWN := build/own
+OWN := $(BUILD)/own
 
 # Flat timing: two sessions side by side, four threads each
 FLAT_THREADS ?= 4
@@ -15,7 +15,7 @@ FLAT_PERIOD ?= $(shell sed -n 's/.*PERIOD *= *"\([0-9.]*\)".*/\1/p' signoff/binn
 LEVEL_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LEVEL_CELL_LEFS := $(LEVEL_LEF_DIR)/asap7_tech_1x_201209.lef $(LEVEL_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(LEVEL_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEVEL_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
-LEVEL_PART_LEF ?= build/bin_engine/abstract_routed/bin_engine.lef
+LEVEL_PART_LEF ?= $(BUILD)/bin_engine/abstract_routed/bin_engine.lef
 
 # Steps of both revisions: the base at 870 MHz and the upper bin made from it by the timing
 # ECO. The two revisions' sign-off runs of a level go side by side.
@@ -82,9 +82,9 @@ level-checks:
 
 # Count the routed top's cells by class, against the base layout's table. CENSUS_LOG names a
 # stage log whose final cell count must agree.
-CENSUS_SYNTH ?= build/binner/synth.v
+CENSUS_SYNTH ?= $(BUILD)/binner/synth.v
 CENSUS_BEFORE ?= runs/top_cells.base.csv
-CENSUS_LOG ?= build/binner/final.log
+CENSUS_LOG ?= $(BUILD)/binner/final.log
 
 cell-census:
 	@mkdir -p $(OWN)

@@ -148,5 +148,8 @@ build folder, and failed as it should. None of the broken inputs is committed.
      - the routed partition's database in place of the top's
      - ``Error: binner.func.sdc, 14 STA-7606`` (no ``clk_axi`` port), ``port clocks: failed``
        and exit 1
+   * - Upper bin's design description of the top
+     - the upper bin's clock limits without the entry of ``clk_axi``
+     - ``upper bin design: ... gives no period for clock clk_axi`` and exit 1
 
 Not run on a bad input: the reset check of the partition netlist.

@@ -1,6 +1,7 @@
 # Binner top level, upper bin at 900 MHz by timing ECO on the frozen base revision
 include = ["signoff/binner_900.limits.toml", "signoff/binner.limits.toml"]
-design = "designs/binner_900.json"
+# The base's description with the upper bin's clock targets, written by make from designs/binner.json
+design = "build/designs/binner_900.json"
 
 # clk_axi is the chip's divide-by-two of clk_core, its edges aligned with every other core edge
 related_clocks = [["clk_core", "clk_axi"]]

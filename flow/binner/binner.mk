@@ -1,13 +1,13 @@
 # Binner top layout
 
 BINNER_THREADS ?= 4
-BINNER_BUILD ?= build/binner
-BINNER_NETLIST ?= build/binner/synth.v
+BINNER_BUILD ?= $(BUILD)/binner
+BINNER_NETLIST ?= $(BUILD)/binner/synth.v
 BINNER_SDC ?= constraints/binner.func.sdc
-PART_ABSTRACT ?= build/bin_engine/abstract
+PART_ABSTRACT ?= $(BUILD)/bin_engine/abstract
 PART_LEF ?= $(PART_ABSTRACT)/bin_engine.lef
 PART_LIB_SS ?= $(PART_ABSTRACT)/bin_engine_SS.lib
-BIN_ENGINE_PLACED_DEF ?= build/bin_engine/4_placed.def
+BIN_ENGINE_PLACED_DEF ?= $(BUILD)/bin_engine/4_placed.def
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 # Run the top's layout on its own thread count
