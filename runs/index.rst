@@ -641,6 +641,46 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 0
      - 
      - :doc:`release`
+   * - 21
+     - bin_engine
+     - release bars on commit 7d979c1, after release 1.1, 1,149.4 ps
+     - +4.1
+     - 0
+     - +7.7
+     -
+     - 0
+     - 7,698.3
+     - :doc:`release`
+   * - 21
+     - binner
+     - release bars on commit 7d979c1, after release 1.1, 1,149.4 ps
+     - +36.8
+     - 0
+     - +8.8
+     -
+     - 0
+     - 
+     - :doc:`release`
+   * - 21
+     - bin_engine
+     - release bars on commit 7d979c1, after release 1.1, 1,111.1 ps
+     - +16.2
+     - 0
+     - +7.6
+     -
+     - 0
+     - 7,698.3
+     - :doc:`release`
+   * - 21
+     - binner
+     - release bars on commit 7d979c1, after release 1.1, 1,111.1 ps
+     - +23.9
+     - 0
+     - +8.8
+     -
+     - 0
+     - 
+     - :doc:`release`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.

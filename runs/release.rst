@@ -231,3 +231,28 @@ minutes and its ECO 1 minute, the two top sign-off runs 73 minutes, and the own 
 
 Not judged in this run: the DRC deck's windows that it did not sample, and what the notes of
 each check name (typical-only SRAM views, glitch power, ideal supplies at the pins).
+
+After release 1.1 (run 21)
+--------------------------
+
+Commit 7d979c1 writes the upper bin's design description of the top from the base's at build
+time (``scripts/upper_bin_design.py``) in place of a second committed copy, and names the build
+folder by variable in the make files; it changes no RTL, constraint, flow stage or layout
+setting. Run 21 checks that commit the release run's way, though it is not a release run: it
+began 33 minutes into its session. ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clean
+checkout of commit 7d979c1 with an empty build folder, started at 17:59 and ended at 20:01 (2
+hours 2 minutes), on 15 cores with nothing beside it::
+
+    SIGNOFF PASS bin_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bin_engine_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS binner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS binner_900: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF STEPS PASS
+
+The routed DEFs of both partitions and both tops are byte-equal to run 20's, and so are the
+cell census, every slack of the four sign-off reports (the table above) and their power
+(314.3 mW and 321.1 mW). The flat timing and hold-margin reports differ from run 20's only in
+the checkout's path in their logs. Release 1.1 stays commit 860f27e.
+
+Not judged in this run: the DRC deck's windows that it did not sample, and what the notes of
+each check name (typical-only SRAM views, glitch power, ideal supplies at the pins).
