@@ -56,11 +56,12 @@ A reset of one domain alone leaves the other running:
 
 * ``rst_core_n`` alone: the AXI registers keep their values. An AXI read of a counter or a
   transmittance table is held until the core domain leaves reset, and then returns the
-  value after reset. Every other AXI access completes normally.
+  value after reset. Every other AXI access completes normally. ``STATUS.SPILLED`` is
+  cleared with the counters.
 * ``rst_axi_n`` alone: the core keeps binning and draining with the working copy that it
   holds. A read of a counter or table that was in progress is abandoned with no effect on
   the core. ``CTRL.COMMIT`` returns to 0, so no pass loads settings until software sets it
-  again.
+  again. ``STATUS.SPILLED`` and the counters keep their values.
 
 A render core and its return path must be reset together with ``rst_core_n`` and held until
 no return word for a list sent before the reset can arrive. A return word from before the
@@ -386,7 +387,9 @@ nothing.
      - ``STATUS``
      - ro
      -
-     - [7:0] partition p idle. [8] top pipeline empty. [9] core domain in reset
+     - [7:0] partition p idle. [8] top pipeline empty. [9] core domain in reset.
+       [10] SPILLED: an entry has been counted in some ``OVERFLOW[p]`` since the last
+       ``CTRL.CLEAR`` or core reset; reset 0
    * - 0x008
      - ``THRESHOLD``
      - rw
@@ -456,6 +459,35 @@ included. A write of ``CTRL.CLEAR`` acts exactly once in ``clk_core``, although 
 register holds it for two core cycles. A counter cleared in the cycle of an increment holds
 that increment afterwards, so no event is lost.
 
+``STATUS.SPILLED`` summarizes the eight ``OVERFLOW[p]`` counters, so that software can learn
+whether a pass spilled with one read that does not cross to ``clk_core``. It is a register in
+``clk_core`` beside the counters:
+
+* It is set at the end of every core cycle in which any ``OVERFLOW[p]`` counts an entry, at
+  the same edge at which that counter takes the increment.
+* It is cleared at the end of the core cycle in which a ``CTRL.CLEAR`` acts on the counters,
+  unless an ``OVERFLOW[p]`` counts an entry in that same cycle. It is then set, because the
+  counter keeps that increment.
+* A core reset clears it at every edge that clears the core registers (edges k + 4 to j + 3
+  above), so it reads 0 from then on until the next entry is counted. An AXI reset alone
+  leaves it unchanged.
+
+A STATUS read returns the bit as it stands at the first ``clk_axi`` edge after the read's AR
+handshake, so it includes every increment and clear of the core cycles that end before that
+edge. Hence SPILLED is 1 whenever some ``OVERFLOW[p]`` holds a non-zero value, and 0 when all
+eight counters are 0, except after a counter has wrapped to 0. In particular, a STATUS read
+whose AR handshake follows the R handshake of an ``OVERFLOW[p]`` read that returned a non-zero
+value returns SPILLED = 1, unless a ``CTRL.CLEAR`` acted or a core reset cleared the core after
+the core cycle in which that counter value was taken. A STATUS read whose AR handshake follows
+the B handshake of a ``CTRL.CLEAR`` write returns SPILLED = 0 unless an entry was counted after
+the clear acted, or in its cycle.
+
+A ``CTRL.CLEAR`` write acts on the counters and the bit in one core cycle after its AW and W
+handshakes and before its B handshake. A STATUS read whose AR handshake falls between those
+handshakes can return the bit from before or after the clear. If an AXI reset cuts a
+``CTRL.CLEAR`` write short, the clear may act or not, but it acts on the counters and the bit
+together.
+
 The table holds the last return word written for each tile. A tile with no return word since
 its partition's current drain started reads ``3C00`` (1.0) in every block. A table read uses
 the SRAM port only in a core cycle with no return write to that partition, so it waits while
@@ -479,7 +511,13 @@ Where requests meet
    * - Counter read and counter increment in one core cycle
      - the read returns the value before the increment
    * - Counter clear and counter increment in one core cycle
-     - the counter holds 1 afterwards
+     - the counter holds 1 afterwards, and ``STATUS.SPILLED`` is 1 if the increment was an
+       ``OVERFLOW[p]`` entry
+   * - STATUS read during a ``CTRL.CLEAR`` write
+     - the read returns SPILLED from before or after the clear; the order is free
+   * - STATUS read and ``OVERFLOW[p]`` increment in one core cycle
+     - the read includes the increment if that core cycle ends before the first ``clk_axi``
+       edge after the AR handshake
    * - AXI read and write to one register in one AXI cycle
      - the read returns the old value
    * - Settings write and the load at a pass's first beat

@@ -50,7 +50,8 @@ module axi_regs
   // status
   input  logic [NUM_PARTS-1:0]        part_idle,
   input  logic                        top_idle,
-  input  logic                        core_in_reset
+  input  logic                        core_in_reset,
+  input  logic                        spilled
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -294,7 +295,7 @@ module axi_regs
     read_remote = 1'b0;
     case (read_word) inside
       11'h000: local_data = {29'd0, 1'b0, skip, commit};
-      11'h001: local_data = {22'd0, core_in_reset, top_idle, part_idle};
+      11'h001: local_data = {21'd0, spilled, core_in_reset, top_idle, part_idle};
       11'h002: local_data = threshold_value;
       11'h003: local_data = window_setting;
       11'h004: local_data = far_setting;

@@ -151,6 +151,7 @@ module binner
   logic                            counter_clear;
   logic [3:0]                      counter_index;
   logic [31:0]                     counter_value;
+  logic                            spilled;
   logic [NUM_PARTS-1:0]            tr_req;
   logic [6:0]                      tr_addr;
   logic [NUM_PARTS-1:0]            tr_ack;
@@ -295,7 +296,8 @@ module binner
     .drop_depth_increment  (drop_depth),
     .clear                 (counter_clear),
     .read_index            (counter_index),
-    .read_value            (counter_value)
+    .read_value            (counter_value),
+    .spilled               (spilled)
   );
 
   assign top_idle = skid_empty && !quantizer_busy && broadcast_idle && spine_idle && return_idle && spill_idle;
@@ -362,7 +364,8 @@ module binner
     .clear_acknowledge (clear_acknowledge),
     .part_idle         (part_idle_status),
     .top_idle          (top_idle_status),
-    .core_in_reset     (core_in_reset)
+    .core_in_reset     (core_in_reset),
+    .spilled           (spilled)
   );
 
   // partitions, E0 to E7 of the floorplan

@@ -10,7 +10,8 @@ module event_counters
   input  logic                 drop_depth_increment,
   input  logic                 clear,
   input  logic [3:0]           read_index,
-  output logic [31:0]          read_value
+  output logic [31:0]          read_value,
+  output logic                 spilled
 );
 
   localparam int COUNTERS = NUM_PARTS + 2;
@@ -44,6 +45,18 @@ module event_counters
     end
 
     assign count[i] = bytes;
+  end
+
+  // SPILLED, set by any overflow increment since the last clear; an increment in the
+  // cycle of a clear sets it, as the counters keep such an increment
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      spilled <= 1'b0;
+    end else if (clear) begin
+      spilled <= |overflow_increment;
+    end else if (|overflow_increment) begin
+      spilled <= 1'b1;
+    end
   end
 
   // the value before any increment of this cycle
