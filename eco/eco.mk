@@ -48,6 +48,11 @@ eco-bin_engine-views: eco-bin_engine-rounds
 # Top rounds on its frozen routed database, timed with the partition's ECO views
 ECO_PART_VIEWS := $(ECO_PART)/abstract_routed
 
+# The first round sizes up the drivers of these outputs. Flat timing counts the spill outputs'
+# budget from an early partition register, and sp_data[32] reached it through a chain of
+# minimum-size inverters that the clock tree stage had sized down (release 1.1's run 18).
+ECO_PORT_CHAINS := sp_data[32]
+
 eco-binner: eco-binner-gds eco-start-binner
 
 eco-binner-rounds: eco-bin_engine-views
@@ -57,7 +62,7 @@ eco-binner-rounds: eco-bin_engine-views
 	  PART_VIEWS=$(ECO_PART_VIEWS) TOP_LAYER=M7 VIA_IN_PIN=M1 ECO_TOP=binner ECO_CLOCKS="'clk_core', 'clk_axi'" \
 	  ECO_EXTRA_LIBS=$(ECO_PART_VIEWS)/bin_engine_SS.lib \
 	  LEVEL_INPUTS="$(ECO_PART_VIEWS)/bin_engine_SS.lib $(ECO_PART_VIEWS)/bin_engine_TT.lib $(ECO_PART_VIEWS)/bin_engine_FF.lib" \
-	  TOUCH_LIMIT=6 sh eco/rounds.sh
+	  PORT_CHAINS="$(ECO_PORT_CHAINS)" TOUCH_LIMIT=6 sh eco/rounds.sh
 
 eco-binner-gds: eco-binner-rounds eco-bin_engine-gds
 	@$(STAGE) $(ECO_TOP)/gds $(ECO_TOP)/final.gds -- flow/common/gds.py $(ECO_TOP)/final.def $(ECO_PART)/final.gds \

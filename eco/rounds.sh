@@ -8,7 +8,7 @@ ROUNDS=${ROUNDS:-4}
 SETUP_TARGET=${SETUP_TARGET:-8}
 HOLD_TARGET=${HOLD_TARGET:-3}
 STA_INPUTS="eco/sta.tcl eco/libraries.tcl flow/common/libraries.tcl $SDC_FILES $LEVEL_INPUTS"
-ROUND_INPUTS="eco/round.tcl eco/libraries.tcl flow/common/libraries.tcl $SDC_FILES $LEVEL_INPUTS"
+ROUND_INPUTS="eco/round.tcl eco/route_checks.tcl eco/libraries.tcl flow/common/libraries.tcl $SDC_FILES $LEVEL_INPUTS"
 mkdir -p "$OUT"
 
 # Time a round's database at each corner, one session a corner
@@ -32,6 +32,13 @@ timing_met() {
 $STAGE "$OUT/base_netlist" "$OUT/base.v" -- eco/netlist.tcl "$BASE_DB" -- \
   env ECO_DB="$BASE_DB" NETLIST_OUT="$OUT/base.v" $PNR_COMMAND eco/netlist.tcl || exit 1
 
+# Size up the drivers of the listed ports in the first round
+if [ -n "$PORT_CHAINS" ]; then
+  $STAGE "$OUT/port_chains" "$OUT/port_chains.txt" -- eco/port_chain.tcl "$BASE_DB" -- \
+    env ECO_DB="$BASE_DB" PORTS="$PORT_CHAINS" CHAIN_OUT="$OUT/port_chains.txt" $PNR_COMMAND eco/port_chain.tcl || exit 1
+  grep -h "^port chain" "$OUT/port_chains.log"
+fi
+
 # Time the frozen base as round 0
 echo "eco $LEVEL: round 0, the frozen base"
 time_round 0 "$BASE_DB" "$BASE_SPEF"
@@ -52,11 +59,13 @@ while [ $round -le "$ROUNDS" ]; do
     $(for lef in $CELL_LEFS; do printf -- '--lef %s ' "$lef"; done) \
     --setup-target "$SETUP_TARGET" --hold-target "$HOLD_TARGET" --out "$previous/pick.txt" || exit 1
   grep -h "^pick" "$previous/pick.log"
-  if [ ! -s "$previous/pick.txt" ]; then
+  chains=/dev/null
+  [ $round -eq 1 ] && [ -n "$PORT_CHAINS" ] && chains=$OUT/port_chains.txt
+  if [ ! -s "$previous/pick.txt" ] && [ ! -s $chains ]; then
     rm -rf "$dir"
     break
   fi
-  cp "$previous/pick.txt" "$dir/edits.txt" || exit 1
+  cat "$previous/pick.txt" $chains > "$dir/edits.txt" || exit 1
 
   # Apply them, route, fill and extract
   echo "eco $LEVEL: round $round, $(wc -l < "$dir/edits.txt") edits"
