@@ -261,24 +261,32 @@ class DrainModel:
 
 
 class Counters:
-    """Overflow and drop counters with the contract's wrap and clear rules."""
+    """Overflow and drop counters with the contract's wrap and clear rules, and STATUS.SPILLED."""
 
     def __init__(self):
         self.overflow = [0] * NUM_PARTS
         self.drop_window = 0
         self.drop_depth = 0
+        self.spilled = 0
 
     def add_pass(self, result):
         for part in range(NUM_PARTS):
             self.overflow[part] = (self.overflow[part] + result.overflow(part)) & 0xFFFFFFFF
         self.drop_window = (self.drop_window + result.drop_window) & 0xFFFFFFFF
         self.drop_depth = (self.drop_depth + result.drop_depth) & 0xFFFFFFFF
+        if any(result.overflow(part) for part in range(NUM_PARTS)):
+            self.spilled = 1
 
     def clear(self, increment_in_same_cycle=False):
         fill = 1 if increment_in_same_cycle else 0
         self.overflow = [fill] * NUM_PARTS
         self.drop_window = 0
         self.drop_depth = 0
+        self.spilled = fill
+
+    def core_reset(self):
+        """A core reset clears the counters and SPILLED; an AXI reset alone changes neither."""
+        self.__init__()
 
     def registers(self):
         values = {0x100 + 4 * part: self.overflow[part] for part in range(NUM_PARTS)}

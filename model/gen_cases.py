@@ -76,9 +76,10 @@ def truncation_depths(rng, start, scale, low, high, count):
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, spilled_lines=False):
         self.name = name
         self.passes = []
+        self.spilled_lines = spilled_lines
 
     def add(self, beats, settings, skip=1, write_settings=True):
         beats = list(beats)
@@ -107,6 +108,11 @@ class Case:
                         out.write(f"X {part} {spill:010x}\n")
                 counts = " ".join(str(result.overflow(part)) for part in range(bm.NUM_PARTS))
                 out.write(f"C {counts} {result.drop_window} {result.drop_depth}\n")
+                if self.spilled_lines:
+                    # STATUS.SPILLED after the pass, counted from a clear at its start
+                    counters = bm.Counters()
+                    counters.add_pass(result)
+                    out.write(f"F {counters.spilled}\n")
             out.write("E\n")
         entries = sum(len(e) for p in self.passes for part in range(8) for _, _, e in p[4].sorted_lists(part))
         spills = sum(p[4].overflow(part) for p in self.passes for part in range(8))
@@ -403,6 +409,37 @@ def config_loads(rng):
     return case
 
 
+# Passes of the STATUS.SPILLED checks, in this order
+SPILLED_SWEEP = 20
+SPILLED_TRAFFIC = 4
+
+
+def spilled(rng):
+    case = Case("spilled", spilled_lines=True)
+    settings = uniform_settings(1.0, 1.0, 256.0, 0, 0, 0x3000)
+
+    # Two tiles of partition 5, nine Gaussians each, so that only the ninth spills,
+    # two entries in a row. The bench moves a clear across these spills.
+    for index in range(SPILLED_SWEEP + 1):
+        beats = [bm.Beat(0x10000 * (index + 1) + i, depth_in_slice(rng, settings, 6), 4, 5, 4, 4) for i in range(9)]
+        result = case.add(beats, settings, write_settings=index == 0)
+        assert [result.overflow(part) for part in range(bm.NUM_PARTS)] == [0, 0, 0, 0, 0, 2, 0, 0]
+
+    # spills of every partition for some hundred cycles, for the resets in mid-traffic
+    for index in range(SPILLED_TRAFFIC):
+        slice_index = rng.randrange(bm.NUM_SLICES)
+        beats = [bm.Beat(0x400000 + 0x1000 * index + i, depth_in_slice(rng, settings, slice_index), 0, 15, 0, 7)
+                 for i in range(11)]
+        case.add(beats, settings, write_settings=False)
+
+    # binning without a spill
+    beats = [bm.Beat(0x500000 + i, depth_in_slice(rng, settings, rng.randrange(bm.NUM_SLICES)), 0, 15, 0, 7)
+             for i in range(6)]
+    result = case.add(beats, settings, write_settings=False)
+    assert not any(result.overflow(part) for part in range(bm.NUM_PARTS))
+    return case
+
+
 def random_passes(name, rng, passes, size):
     case = Case(name)
     settings = random_settings(rng)
@@ -439,7 +476,8 @@ def main():
     cases = [workload(random.Random(1)), one_entry(random.Random(2)), late_returns(random.Random(3)),
              dropped_last(random.Random(4)), spills(random.Random(5)), config_loads(random.Random(6)),
              reset_passes(random.Random(7)), random_passes("registers", random.Random(8), 2, 20),
-             random_passes("random_1", random.Random(11), 8, 60), random_passes("random_2", random.Random(12), 8, 60)]
+             random_passes("random_1", random.Random(11), 8, 60), random_passes("random_2", random.Random(12), 8, 60),
+             spilled(random.Random(13))]
     for case in cases:
         case.write(args.out)
 

@@ -214,6 +214,7 @@ module binner_tb;
   int expect_overflow [int];
   int expect_drop_window [int];
   int expect_drop_depth [int];
+  int expect_spilled [int];
 
   function automatic int list_key(int pass, int part, int slice, int tile);
     return ((pass * 8 + part) * 16 + slice) * 16 + tile;
@@ -239,6 +240,7 @@ module binner_tb;
     logic [15:0] threshold;
     int counts [10];
     bit done;
+    int spilled;
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -286,6 +288,9 @@ module binner_tb;
         for (int p = 0; p < 8; p++) expect_overflow[part_key(pass, p)] = counts[p];
         expect_drop_window[pass] = counts[8];
         expect_drop_depth[pass] = counts[9];
+      end else if (token == "F") begin
+        code = $fscanf(fd, "%d", spilled);
+        expect_spilled[pass] = spilled;
       end else if (token == "E") begin
         done = 1;
       end else begin
@@ -325,6 +330,28 @@ module binner_tb;
       if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
         fail($sformatf("AXI awready, wready, arready, bvalid, rvalid %05b in AXI reset",
                        {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}));
+    end
+  end
+
+  // Edges that first sample each reset pin low and high again, k and j of the reset
+  // text for the core; the AXI pin counts on clk_axi edges only
+  longint core_low_edge = -100;
+  longint core_high_edge = -100;
+  longint axi_low_edge = -100;
+  longint axi_high_edge = -100;
+  logic core_pin_sampled = 1'b0;
+  logic axi_pin_sampled = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (pin_rst_core_n !== core_pin_sampled) begin
+      if (pin_rst_core_n) core_high_edge = cycle;
+      else core_low_edge = cycle;
+      core_pin_sampled = pin_rst_core_n;
+    end
+    if (clk_axi && pin_rst_axi_n !== axi_pin_sampled) begin
+      if (pin_rst_axi_n) axi_high_edge = cycle;
+      else axi_low_edge = cycle;
+      axi_pin_sampled = pin_rst_axi_n;
     end
   end
 
@@ -1221,6 +1248,392 @@ module binner_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // STATUS.SPILLED
+
+  // Passes of the spilled case: the clear sweep and one more of its kind, then the
+  // traffic for the resets and a pass without spills
+  localparam int SPILLED_SWEEP = 20;
+  localparam int SWEEP_PART = 5;
+  localparam int SPILLED_TRAFFIC = 21;
+  localparam int SPILLED_QUIET = 25;
+
+  // Load another case once the design is idle, its passes numbered from 0 again
+  task automatic switch_case(string case_name);
+    pass_threshold.delete();
+    pass_skip.delete();
+    setting_count.delete();
+    setting_address.delete();
+    setting_data.delete();
+    beat_count.delete();
+    beat_data.delete();
+    list_length.delete();
+    list_entry.delete();
+    spill_count.delete();
+    spill_entry.delete();
+    expect_overflow.delete();
+    expect_drop_window.delete();
+    expect_drop_depth.delete();
+    expect_spilled.delete();
+    beats_taken.delete();
+    beat_taken_cycle.delete();
+    rc_lists_sent.delete();
+    rc_returns_done.delete();
+    rc_last_return_pin.delete();
+    entries_sent.delete();
+    first_entry_cycle.delete();
+    last_entry_cycle.delete();
+    end_cycle.delete();
+    history_count.delete();
+    history_cycle.delete();
+    history_live.delete();
+    history_word.delete();
+    table_word.delete();
+    table_word_cycle.delete();
+    load_case({"tests/cases/", case_name, ".txt"});
+    reset_checker(0);
+  endtask
+
+  // Fixed phases, so that the run's random draws stay as they were
+  task automatic read_spilled(input int phase, output logic spilled);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    axi_read_full(13'h004, phase, data, response, aborted);
+    if (aborted || response != 2'b00) fail($sformatf("STATUS read answered %0d, abandoned %0d", response, aborted));
+    spilled = data[10];
+  endtask
+
+  task automatic expect_spilled_bit(logic value, string what);
+    logic spilled;
+    read_spilled(0, spilled);
+    if (spilled !== value) fail($sformatf("%s: STATUS.SPILLED reads %0d, expected %0d", what, spilled, value));
+  endtask
+
+  // SPILLED as the model gives it for passes since a clear or core reset
+  function automatic logic spilled_of(int from_pass, int to_pass);
+    logic value;
+    value = 1'b0;
+    for (int n = from_pass; n < to_pass; n++)
+      if (expect_spilled.exists(n) && expect_spilled[n] != 0) value = 1'b1;
+    return value;
+  endfunction
+
+  function automatic int all_spills_seen();
+    int count;
+    count = 0;
+    for (int p = 0; p < 8; p++) count += spills_seen[p];
+    return count;
+  endfunction
+
+  // Spills at the port in the 16 cycles up to an edge
+  function automatic bit spilling_near(longint last_edge);
+    for (int p = 0; p < 8; p++) if (spills_between(p, last_edge - 16, last_edge) > 0) return 1;
+    return 0;
+  endfunction
+
+  task automatic clear_counters();
+    write_register(13'h000, ctrl_value | 32'h4);
+  endtask
+
+  // Settings of the spilled case with the COMMIT protocol, then a CLEAR at idle
+  task automatic start_spilled_case();
+    switch_case("spilled");
+    write_ctrl({30'd0, pass_skip[0][0], 1'b0});
+    write_settings(0);
+    write_ctrl({30'd0, pass_skip[0][0], 1'b1});
+    clear_counters();
+    expect_spilled_bit(1'b0, "CLEAR at idle");
+  endtask
+
+  // Queue a pass and wait for its first spill at the port. Once an OVERFLOW[0] read
+  // has returned non-zero, STATUS.SPILLED must read 1.
+  task automatic send_traffic(int pass);
+    logic [31:0] data;
+    int seen;
+    int tries;
+    seen = all_spills_seen();
+    send_pass(pass);
+    while (all_spills_seen() == seen) @(posedge clk_core);
+    data = 0;
+    tries = 0;
+    while (data == 0 && tries < 50) begin
+      read_register(13'h100, data);
+      tries++;
+    end
+    if (data == 0) fail($sformatf("OVERFLOW[0] still 0 during the spills of pass %0d", pass));
+    else expect_spilled_bit(1'b1, "after a non-zero OVERFLOW[0] read");
+  endtask
+
+  int sweep_pass = 0;
+
+  // One sweep pass. Its beats are queued just after the edge beat_delay edges after an
+  // AXI edge and the CLEAR starts on the AXI edge clear_delay edges after it, so the
+  // clear comes offset core cycles later against the pass's spills than with both at 0.
+  task automatic clear_attempt(int offset, output int count);
+    int pass;
+    int beat_delay;
+    int clear_delay;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    logic spilled;
+    pass = sweep_pass;
+    sweep_pass++;
+    beat_delay = (offset >= 0) ? (offset % 2) : -offset;
+    clear_delay = offset + beat_delay;
+    align_phase(0);
+    fork
+      begin
+        repeat (beat_delay) @(posedge clk_core);
+        @(negedge clk_core);
+        send_pass(pass);
+      end
+      begin
+        repeat (clear_delay) @(posedge clk_core);
+        axi_write_full(13'h000, ctrl_value | 32'h4, 4'hF, 0, 0, response, aborted);
+        if (aborted || response != 2'b00) fail("CLEAR of the sweep failed");
+      end
+    join
+    wait_passes(pass + 1);
+    read_register(13'h100 + 13'(4 * SWEEP_PART), data);
+    read_spilled(0, spilled);
+    count = int'(data);
+    $display("cycle %0d: CLEAR at offset %0d to pass %0d, OVERFLOW[%0d] %0d, SPILLED %0d", cycle, offset, pass,
+             SWEEP_PART, count, spilled);
+    if (count > spills_of(pass, SWEEP_PART))
+      fail($sformatf("OVERFLOW[%0d] %0d after a pass of %0d spills", SWEEP_PART, count, spills_of(pass, SWEEP_PART)));
+
+    // no other partition spills, so the bit follows this counter
+    if (spilled !== (count != 0))
+      fail($sformatf("CLEAR at offset %0d: OVERFLOW[%0d] %0d with STATUS.SPILLED %0d", offset, SWEEP_PART, count, spilled));
+  endtask
+
+  // Move a CLEAR across the last counted spill of a pass, halving the range of offsets
+  // that the port timing leaves open, until one offset keeps exactly that spill and
+  // the next keeps none. The first offset then cleared in the cycle of the increment.
+  task automatic run_clear_sweep();
+    longint anchor;
+    int seen;
+    int first;
+    int last;
+    int handshake;
+    int response_edge;
+    int low;
+    int high;
+    int middle;
+    int count;
+    int low_count;
+    bit high_measured;
+    logic [1:0] response;
+    bit aborted;
+    start_spilled_case();
+
+    // a sweep pass alone, timed at the spill port
+    seen = spills_seen[SWEEP_PART];
+    align_phase(0);
+    anchor = cycle;
+    @(negedge clk_core);
+    send_pass(0);
+    sweep_pass = 1;
+    wait_passes(1);
+    if (spills_seen[SWEEP_PART] != seen + spills_of(0, SWEEP_PART))
+      fail($sformatf("sweep pass spilled %0d entries, expected %0d", spills_seen[SWEEP_PART] - seen,
+                     spills_of(0, SWEEP_PART)));
+    first = int'(spill_cycles[SWEEP_PART * 65536 + seen] - anchor);
+    last = int'(spill_cycles[SWEEP_PART * 65536 + spills_seen[SWEEP_PART] - 1] - anchor);
+    expect_register(13'h100 + 13'(4 * SWEEP_PART), 32'hFFFFFFFF, 32'(spills_of(0, SWEEP_PART)), "OVERFLOW after a sweep pass");
+    expect_spilled_bit(spilled_of(0, 1), "after a sweep pass");
+
+    // a CLEAR with no spill after it, timed at the AXI ports
+    align_phase(0);
+    anchor = cycle;
+    axi_write_full(13'h000, ctrl_value | 32'h4, 4'hF, 0, 0, response, aborted);
+    if (aborted || response != 2'b00) fail("CLEAR after a sweep pass failed");
+    handshake = int'(((last_aw_cycle > last_w_cycle) ? last_aw_cycle : last_w_cycle) - anchor);
+    response_edge = int'(last_b_cycle - anchor);
+    expect_spilled_bit(1'b0, "CLEAR with no spill after it");
+    expect_register(13'h100 + 13'(4 * SWEEP_PART), 32'hFFFFFFFF, 32'h0, "OVERFLOW after CLEAR");
+
+    // The clear acts after its write is taken and no later than B, and an entry is
+    // counted at most 4 cycles before the port, so low keeps every spill and high none.
+    low = first - 5 - response_edge;
+    high = last - handshake + 1;
+    $display("cycle %0d: spills %0d and %0d cycles after the beats, CLEAR taken after %0d and answered after %0d",
+             cycle, first, last, handshake, response_edge);
+    low_count = -1;
+    high_measured = 0;
+    while (high - low > 1 && sweep_pass < SPILLED_SWEEP) begin
+      middle = low + (high - low) / 2;
+      clear_attempt(middle, count);
+      if (count == 0) begin
+        high = middle;
+        high_measured = 1;
+      end else begin
+        low = middle;
+        low_count = count;
+      end
+    end
+    if (low_count < 0 && sweep_pass < SPILLED_SWEEP) clear_attempt(low, low_count);
+    if (!high_measured && sweep_pass < SPILLED_SWEEP) begin
+      clear_attempt(high, count);
+      high_measured = (count == 0);
+    end
+    if (low_count == 1 && high_measured && high == low + 1)
+      $display("CLEAR in the cycle of the last counted spill at offset %0d, after %0d sweep passes", low, sweep_pass);
+    else
+      fail($sformatf("no CLEAR met the last counted spill: offset %0d kept %0d, offset %0d kept none%s", low, low_count,
+                     high, high_measured ? "" : " (not run)"));
+  endtask
+
+  // Core resets in mid-traffic. In resets 0 and 1 a STATUS read samples 5 and 4 edges
+  // after edge k of the reset text; resets 2 and 3 read STATUS in the first AXI cycle
+  // after the reset, at edges j + 4 and j + 5.
+  task automatic spilled_core_resets();
+    longint start;
+    longint target;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    bit done;
+    logic expected;
+    int pass;
+    start_spilled_case();
+    for (int index = 0; index < 4; index++) begin
+      pass = SPILLED_TRAFFIC + index;
+      reset_checker(pass);
+      $display("cycle %0d: pass %0d, core reset %0d during its spills", cycle, pass, index);
+      send_traffic(pass);
+      check_passes = 0;
+      if (index < 2) begin
+        align_phase(0);
+        start = cycle;
+        done = 0;
+        fork
+          begin
+            axi_read_full(13'h004, 0, data, response, aborted);
+            done = 1;
+          end
+        join_none
+        repeat (index) @(posedge clk_core);
+        pulse_core_reset(6);
+        while (!done) @(posedge clk_core);
+        if (last_ar_cycle != start + 4 || core_low_edge != start + index + 1)
+          fail($sformatf("STATUS read at edge %0d and core reset at edge %0d, planned %0d and %0d", last_ar_cycle,
+                         core_low_edge, start + 4, start + index + 1));
+        expected = (last_ar_cycle + 2 <= core_low_edge + 4);
+        if (aborted || response != 2'b00 || data[10] !== expected)
+          fail($sformatf("STATUS sampled %0d edges after the core reset's first edge: SPILLED %0d, expected %0d",
+                         last_ar_cycle + 2 - core_low_edge, data[10], expected));
+      end else begin
+        align_phase(3 - index);
+        start = cycle;
+        pulse_core_reset(6);
+
+        // the first AXI edge from j + 4 on, with arvalid raised on the edge before
+        target = start + 9 + index;
+        while (cycle < target - 2) @(posedge clk_core);
+        axi_read_full(13'h004, 1, data, response, aborted);
+        if (core_high_edge != start + 7 || last_ar_cycle != target)
+          fail($sformatf("STATUS read at edge %0d with the core reset released at edge %0d, planned %0d and %0d",
+                         last_ar_cycle, core_high_edge, target, start + 7));
+        if (aborted || response != 2'b00 || data[10] !== 1'b0)
+          fail($sformatf("STATUS.SPILLED %0d in the first AXI cycle after a core reset", data[10]));
+      end
+      if (!spilling_near(core_low_edge)) fail($sformatf("core reset %0d came after the spills", index));
+      expect_register(13'h100, 32'hFFFFFFFF, 32'h0, "OVERFLOW[0] after a core reset");
+      expect_spilled_bit(1'b0, "after a core reset");
+      check_passes = 1;
+    end
+
+    // spills after the resets set it again
+    reset_checker(SPILLED_SWEEP);
+    send_pass(SPILLED_SWEEP);
+    wait_passes(SPILLED_SWEEP + 1);
+    wait_idle();
+    check_counters(SPILLED_SWEEP, SPILLED_SWEEP + 1);
+    expect_spilled_bit(spilled_of(SPILLED_SWEEP, SPILLED_SWEEP + 1), "after spills that follow core resets");
+  endtask
+
+  // First read after an AXI reset, with arvalid raised before the slave can take it
+  task automatic spilled_after_axi_reset(logic value, string what);
+    logic spilled;
+    read_spilled(0, spilled);
+    $display("cycle %0d: STATUS taken %0d cycles after the edge that sampled rst_axi_n high", cycle,
+             last_ar_cycle - axi_high_edge);
+    if (last_ar_cycle < axi_high_edge + 4) fail("STATUS read taken while the AXI domain was in reset");
+    if (spilled !== value) fail($sformatf("%s: STATUS.SPILLED reads %0d, expected %0d", what, spilled, value));
+  endtask
+
+  // An AXI reset held until a pass's first spill reaches the port
+  task automatic axi_reset_over_first_spill();
+    int seen [8];
+    int total;
+    longint first;
+    for (int p = 0; p < 8; p++) seen[p] = spills_seen[p];
+    total = all_spills_seen();
+    while (!clk_axi) @(posedge clk_core);
+    rst_axi_n <= 1'b0;
+    axi_reset_edge = cycle;
+    repeat (8) @(posedge clk_core);
+    while (all_spills_seen() == total) @(posedge clk_core);
+    while (!clk_axi) @(posedge clk_core);
+    rst_axi_n <= 1'b1;
+    axi_release_edge = cycle;
+    ctrl_value = 32'h2;
+    written.delete();
+
+    // the first entry must be counted after the reset has cleared the AXI domain
+    first = -1;
+    for (int p = 0; p < 8; p++)
+      if (spills_seen[p] > seen[p] && (first < 0 || spill_cycles[p * 65536 + seen[p]] < first))
+        first = spill_cycles[p * 65536 + seen[p]];
+    if (first - 4 < axi_low_edge + 4)
+      fail($sformatf("first spill at edge %0d, before the AXI reset of edge %0d could act", first, axi_low_edge));
+  endtask
+
+  // AXI resets in mid-traffic: SPILLED kept at 1, kept at 0, and set by spills
+  // counted while the AXI domain is in reset
+  task automatic spilled_axi_resets();
+    start_spilled_case();
+
+    $display("cycle %0d: pass %0d, AXI reset during its spills", cycle, SPILLED_TRAFFIC);
+    reset_checker(SPILLED_TRAFFIC);
+    send_traffic(SPILLED_TRAFFIC);
+    pulse_axi_reset(4);
+    if (!spilling_near(axi_low_edge)) fail("AXI reset came after the spills");
+    spilled_after_axi_reset(1'b1, "first read after an AXI reset");
+    wait_passes(SPILLED_TRAFFIC + 1);
+    wait_idle();
+    check_counters(SPILLED_TRAFFIC, SPILLED_TRAFFIC + 1);
+    expect_spilled_bit(spilled_of(SPILLED_TRAFFIC, SPILLED_TRAFFIC + 1), "after a pass with an AXI reset");
+
+    $display("cycle %0d: pass %0d, AXI reset while it bins without spills", cycle, SPILLED_QUIET);
+    clear_counters();
+    expect_spilled_bit(1'b0, "CLEAR at idle");
+    reset_checker(SPILLED_QUIET);
+    send_pass(SPILLED_QUIET);
+    wait_beats(SPILLED_QUIET, 2);
+    pulse_axi_reset(4);
+    spilled_after_axi_reset(1'b0, "first read after an AXI reset with no spill");
+    wait_passes(SPILLED_QUIET + 1);
+    wait_idle();
+    check_counters(SPILLED_QUIET, SPILLED_QUIET + 1);
+    expect_spilled_bit(spilled_of(SPILLED_QUIET, SPILLED_QUIET + 1), "after a pass without spills");
+
+    $display("cycle %0d: pass %0d, AXI reset over its first spills", cycle, SPILLED_TRAFFIC + 1);
+    clear_counters();
+    expect_spilled_bit(1'b0, "CLEAR at idle");
+    reset_checker(SPILLED_TRAFFIC + 1);
+    send_pass(SPILLED_TRAFFIC + 1);
+    axi_reset_over_first_spill();
+    spilled_after_axi_reset(1'b1, "first read after spills counted in an AXI reset");
+    wait_passes(SPILLED_TRAFFIC + 2);
+    wait_idle();
+    check_counters(SPILLED_TRAFFIC + 1, SPILLED_TRAFFIC + 2);
+    expect_spilled_bit(spilled_of(SPILLED_TRAFFIC + 1, SPILLED_TRAFFIC + 2), "after a pass with an AXI reset");
+  endtask
+
+  // ------------------------------------------------------------------
   // Throughput figures
 
   // Tile entries a partition takes per 1000 cycles while full-window beats
@@ -1453,11 +1866,18 @@ module binner_tb;
   bit counter_reader_on = 0;
   int counter_reads = 0;
 
+  // STATUS reads beside the counter reads, by the edge at which each sampled SPILLED
+  longint status_sample_edge [$];
+  logic status_sample_value [$];
+
   task automatic counter_reader();
     logic [31:0] data;
     int part;
     int low;
     int high;
+    logic spilled;
+    bit spilled_seen;
+    spilled_seen = 0;
     while (counter_reader_on) begin
       part = (counter_reads % 2 == 0) ? 3 : random_below(8);
       read_register(13'h100 + 13'(4 * part), data);
@@ -1465,6 +1885,15 @@ module binner_tb;
       high = spills_between(part, 0, last_r_cycle + 4);
       if (int'(data) < low || int'(data) > high)
         fail($sformatf("OVERFLOW[%0d] read %0d, spills at the port %0d to %0d", part, data, low, high));
+
+      // no CLEAR in this pass, so SPILLED is 1 after any non-zero counter and stays 1
+      read_spilled(counter_reads % 2, spilled);
+      status_sample_edge.push_back(last_ar_cycle + 2);
+      status_sample_value.push_back(spilled);
+      if (data != 0 && spilled !== 1'b1)
+        fail($sformatf("STATUS.SPILLED %0d after OVERFLOW[%0d] read %0d", spilled, part, data));
+      if (spilled_seen && spilled !== 1'b1) fail($sformatf("STATUS.SPILLED fell to %0d with no CLEAR", spilled));
+      if (spilled === 1'b1) spilled_seen = 1;
       counter_reads++;
     end
   endtask
@@ -1480,6 +1909,9 @@ module binner_tb;
     logic [31:0] overflow_before [8];
     int spilling;
     longint overflow;
+    longint first_spill;
+    int early_reads;
+    logic counted_after_clear;
     begin_run("spills");
     return_mode = 0;
     return_delay_max = 3;
@@ -1497,6 +1929,24 @@ module binner_tb;
     $display("%0d counter reads during spills, longest run of spills %0d cycles", counter_reads, spill_run_best);
     if (spill_run_best < 16) fail($sformatf("longest run of consecutive spills is %0d cycles", spill_run_best));
     check_counters(0, 1);
+
+    // STATUS reads that sampled SPILLED before the first spill could have been counted
+    first_spill = -1;
+    for (int p = 0; p < 8; p++)
+      if (spills_seen[p] > 0 && (first_spill < 0 || spill_cycles[p * 65536] < first_spill))
+        first_spill = spill_cycles[p * 65536];
+    early_reads = 0;
+    for (int i = 0; i < status_sample_edge.size(); i++) begin
+      if (status_sample_edge[i] <= first_spill - 4) begin
+        early_reads++;
+        if (status_sample_value[i] !== 1'b0)
+          fail($sformatf("STATUS.SPILLED %0d sampled at edge %0d, first spill at edge %0d", status_sample_value[i],
+                         status_sample_edge[i], first_spill));
+      end
+    end
+    $display("%0d of %0d STATUS reads sampled before the first spill at cycle %0d", early_reads,
+             status_sample_edge.size(), first_spill);
+    if (early_reads == 0) fail("no STATUS read sampled SPILLED before the first spill");
 
     // writes in both phases of clk_axi and in every channel order
     for (int phase = 0; phase < 2; phase++) begin
@@ -1528,13 +1978,16 @@ module binner_tb;
       clear_response = last_b_cycle;
     end
     wait_passes(4);
+    counted_after_clear = 1'b0;
     for (int p = 0; p < 8; p++) begin
       read_register(13'h100 + 13'(4 * p), data);
       low = spills_between(p, clear_response + 4, cycle);
       high = spills_between(p, clear_write, cycle);
       if (int'(data) < low || int'(data) > high)
         fail($sformatf("OVERFLOW[%0d] after CLEAR is %0d, spills since the clear %0d to %0d", p, data, low, high));
+      if (data != 0) counted_after_clear = 1'b1;
     end
+    expect_spilled_bit(counted_after_clear, "after CLEAR during spills, against the eight counters");
     expect_register(13'h000, 32'h4, 32'h0, "CTRL.CLEAR reads 0");
     expect_register(13'h120, 32'hFFFFFFFF, 32'h0, "DROP_WINDOW after CLEAR");
     expect_register(13'h124, 32'hFFFFFFFF, 32'h0, "DROP_DEPTH after CLEAR");
@@ -1567,6 +2020,11 @@ module binner_tb;
       expect_register(13'h100 + 13'(4 * p), 32'hFFFFFFFF, overflow_before[p] + 32'(overflow),
                       $sformatf("OVERFLOW[%0d] after the held passes", p));
     end
+    wait_idle();
+
+    // SPILLED after the held passes, then a CLEAR moved across a counted spill
+    expect_spilled_bit(1'b1, "after the held passes");
+    run_clear_sweep();
     wait_idle();
   endtask
 
@@ -1782,6 +2240,9 @@ module binner_tb;
     end
     dropped_pass();
     wait_idle();
+
+    // STATUS.SPILLED across core resets in mid-traffic
+    spilled_core_resets();
   endtask
 
   // Table word of a partition's tile once the drain of a pass has settled
@@ -1871,6 +2332,9 @@ module binner_tb;
     wait_passes(pass_count - 1);
     wait_idle();
     check_counters(0, pass_count - 1);
+
+    // STATUS.SPILLED across AXI resets in mid-traffic
+    spilled_axi_resets();
   endtask
 
   task automatic pulse_both_resets();
@@ -2097,6 +2561,7 @@ module binner_tb;
     wait_idle();
     expect_register(13'h000, 32'h7, 32'h2, "CTRL reset");
     expect_register(13'h004, 32'h3FF, 32'h1FF, "STATUS reset");
+    expect_spilled_bit(1'b0, "reset value");
     expect_register(13'h008, 32'hFFFF, 32'h0, "THRESHOLD reset");
     expect_register(13'h00C, 32'hFFFFFFFF, 32'h0, "WINDOW reset");
     expect_register(13'h010, 32'hFFFFFFFF, 32'h0, "FAR reset");
@@ -2218,6 +2683,7 @@ module binner_tb;
     for (int p = 0; p < 8; p++) expect_register(13'h100 + 13'(4 * p), 32'hFFFFFFFF, 32'h0, "OVERFLOW after CLEAR");
     expect_register(13'h120, 32'hFFFFFFFF, 32'h0, "DROP_WINDOW after CLEAR");
     expect_register(13'h124, 32'hFFFFFFFF, 32'h0, "DROP_DEPTH after CLEAR");
+    expect_spilled_bit(1'b0, "after CLEAR with no spill");
 
     // STATUS shows the core reset
     check_passes = 0;
