@@ -117,7 +117,7 @@ sim:
 SIGNOFF := signoff run -j 4
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci bench bench-binner bench-bin_engine mutants mutants-binner mutants-bin_engine early \
+.PHONY: ci bench bench-binner bench-bin_engine mutants mutants-binner mutants-bin_engine faults-binner early \
 	check-floorplan ci-layout ci-checks
 
 bench: bench-binner bench-bin_engine
@@ -136,6 +136,10 @@ mutants-binner: bench-binner
 mutants-bin_engine: bench-bin_engine
 	$(SIGNOFF) signoff/bin_engine.toml --only mutants --out $(SIGNOFF_OUT)/bin_engine.mutants
 
+# Faults planted in the top's RTL, which the testbench must catch
+faults-binner:
+	$(SIGNOFF) signoff/binner.toml --only faults --out $(SIGNOFF_OUT)/binner.faults
+
 early: bin_engine-repair binner-place
 	$(SIGNOFF) signoff/bin_engine.toml --early $(PART)/4_placed.def --out $(SIGNOFF_OUT)/bin_engine.early
 	$(SIGNOFF) signoff/binner.toml --early $(TOP)/3_place.def -D part_views=$(PART)/abstract --out $(SIGNOFF_OUT)/binner.early
@@ -148,10 +152,10 @@ check-floorplan: ci-layout
 ci-checks: ci-layout
 	@$(MAKE) --no-print-directory early check-floorplan dft
 
-# The three branches share no files, so they run side by side
+# The four branches share no files, so they run side by side
 ci:
 	@$(MAKE) --no-print-directory sim
-	@$(MAKE) --no-print-directory -j 3 mutants-binner mutants-bin_engine ci-checks
+	@$(MAKE) --no-print-directory -j 4 mutants-binner mutants-bin_engine faults-binner ci-checks
 
 -include flow/backend.mk
 -include flow/dft.mk

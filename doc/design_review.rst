@@ -6,12 +6,13 @@ and pin counts against the floorplan, timing budgets across boundaries and corne
 clock and power plans, and the design's own hazards. Rows 1 to 7 are the faults of that
 review. Rows 8 to 14 were found later in the plan in the same way. Rows 15 to 18 come from the
 review of the port stages' clocking for release 1.1 (*Port stages of the top* in the *Binner
-plan*), and rows 19 to 21 from a second review of its port branch. Both were worked through
-from the specification and the plan alone. Each fix is now part of the
+plan*), and rows 19 to 21 from a second review of its port branch. Rows 22 to 32 come from the
+review of release 1.2's spill bit and its functional ECO (*Spill summary bit* in the *Binner
+plan*). Each of these reviews was worked through from the specification and the plan alone. Each fix is now part of the
 plan and of *Ports and registers*.
 
-Rows 1 to 7 keep the severity that the review gave them. Of the later rows, a fault that loses
-or corrupts data is rated high and any other fault medium. The last column names the
+Rows 1 to 7 and 22 to 24 keep the severity that their review gave them. Of the other rows, a
+fault that loses or corrupts data is rated high and any other fault medium. The last column names the
 testbench run (``test=NAME``) or the layout run that covers the row. Every testbench run named
 here passes in both simulators and in the bench check of each of the four sign-off runs of the
 release run of release 1.0 (run 13) and of the four sign-off runs of run 16, and the layout
@@ -214,3 +215,95 @@ the layout rows of run 9 were read.
        ECO again.
      - the frozen check of ``binner_900`` against release 1.1's frozen top, in the sign-off
        runs of run 16
+   * - 22
+     - The plan's ECO cleared SPILLED from ``clear_request`` alone, which the AXI side holds for
+       two core cycles. An increment in the first cycle of a clear then set the bit and the
+       second cycle cleared it again, while ``OVERFLOW[p]`` kept the increment.
+     - high
+     - The ECO rebuilds the counters' one-cycle clear, ``clear_request`` and the complement of
+       ``clear_acknowledge``, in its AO21 (*Spill summary bit* in the *Binner plan*).
+     - ``equiv`` and ``rtl`` of the ``binner`` sign-off on run 22's ECO netlist;
+       ``test=spills``, which finds the CLEAR in the cycle of the last counted spill, and the
+       fault ``spilled_clear_drops_increment``
+   * - 23
+     - Clocked from the leaf of the nearest flop, the new flop could land behind a clock gate,
+       such as the return ingress's, whose edges stop while ``rt_ready`` is low in a core
+       reset. The bit would then keep 1 through the reset.
+     - high
+     - The clock step takes only a leaf that hangs from the ``clk_core`` port through buffers
+       alone, with no clock gate and no port branch on the way.
+     - run 22's ECO log (``clknet_leaf_101_clk_core``); ``test=reset_core`` on the final
+       netlist in sign-off's ``gatesim``
+   * - 24
+     - The plan repaired after routing and routed nothing afterwards, held the scan hop into the
+       flop as a start net that repair could not buffer, and did not lock start cells while
+       legalizing repair buffers.
+     - high
+     - Repair runs before routing, every legalization locks the start cells and the script
+       checks after each step that none moved or changed, and the flop is stitched between two
+       flops of its own leaf, so its hops need no hold buffer (+30.5 ps at FF).
+     - the ECO's own checks and sign-off's ``frozen`` (no start cell moved, removed or
+       resized), ``routing`` and hold at FF on run 22
+   * - 25
+     - The plan gave the read term's inputs without their polarity: read as true values, the
+       term never matched word 1, and a flop holding the complement of ``axi_rdata[10]`` would
+       have turned the OR into a wrong bit.
+     - medium
+     - The plan lists each input as the QN output that it is, the script checks that
+       ``axi_rdata[10]`` keeps its true value, and the AXI reset is the line that resets the
+       slave, found by its inputs.
+     - ``equiv`` and ``rtl`` on run 22; ``test=registers`` and the STATUS reads of
+       ``test=spills``, ``test=reset_core`` and ``test=reset_axi`` on the final netlist in
+       ``gatesim``
+   * - 26
+     - The OR2 and the taps slow old paths, which the plan's repair cannot touch.
+     - medium
+     - None needed in the flow's timing: the top's worst setup and hold moved by at most
+       0.1 ps. Sign-off's figures move by up to 2.9 ps because the router rerouted 2,373
+       nets around the new cells, and each is given against release 1.1.
+     - the sign-off slack of run 22 against release 1.1's (``runs/spill_bit_eco.rst``)
+   * - 27
+     - The plan gave no register map for the equivalence proof, and no proof that no other
+       read changed against release 1.1.
+     - medium
+     - The plan names the map (``eco_spilled_reg`` is ``u_counters.spilled``, same polarity).
+       ``equiv`` proves the ECO netlist against the synthesis of the new RTL and ``rtl``
+       against the RTL, whose diff from release 1.1 adds the bit alone. No proof against
+       release 1.1's netlist with the bit held at 0 was made.
+     - ``equiv`` and ``rtl`` on run 22
+   * - 28
+     - *Counters and tables* said that a STATUS read after a non-zero ``OVERFLOW[p]`` read with
+       no CLEAR write between returns 1. A CLEAR accepted while the read was in flight, or a
+       core reset, breaks that.
+     - medium
+     - Reworded: the read returns 1 unless a clear acted or a core reset cleared the core after
+       the cycle in which the counter value was taken.
+     - ``test=spills`` and ``test=reset_core``
+   * - 29
+     - The specification's ECO paragraph keeps the frozen RTL and puts a change into a patch
+       in ``eco/`` that make applies to a copy; the plan changes ``rtl/`` instead.
+     - medium
+     - None: release 1.2 renews RTL freeze of the top with this change, so the testbench tests
+       the new RTL. Release 1.1's changed files stay in ``eco/start``, from which make
+       rebuilds release 1.1's routed top as the ECO's start.
+     - run 22, whose ``7_finish.def`` is byte-equal to release 1.1's routed DEF
+   * - 30
+     - The outcome of a STATUS read during a CLEAR write, and of a CLEAR write cut by an AXI
+       reset, was not stated.
+     - medium
+     - *Counters and tables* gives the clear's window, says that the read may return either
+       value, and that a cut clear acts on the counters and the bit together or not at all.
+     - not tested: the order is free
+   * - 31
+     - The plan's slack estimates left out the 5% derate, setup time and the two clock trees'
+       latencies.
+     - medium
+     - The plan gives the flow's slack on run 22's extraction and each tree's latency.
+     - sign-off's slack on run 22
+   * - 32
+     - The plan did not say where in a chain the flop goes, how the chain grows, or what checks
+       the chains afterwards.
+     - medium
+     - The flop goes mid-chain between two flops of its own leaf; its chain grows by one flop
+       and one inversion, and the scan shift check traces the chains from the final netlist.
+     - ``make dft-final`` on run 22's final netlist

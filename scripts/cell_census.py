@@ -20,6 +20,7 @@ PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 FIXED_REPEATER = re.compile(r"^repeater_(rc\d+|scan)_")
 CLOCK_BUFFER = re.compile(r"^clkbuf_")
 REMAP = re.compile(r"^remap\d+$")
+FUNCTIONAL_ECO = re.compile(r"^eco_spilled_")
 TAP = re.compile(r"^TAP_")
 ROW_END = re.compile(r"^PHY_EDGE_")
 
@@ -55,10 +56,10 @@ SETTINGS_COPY = re.compile(r"^u_quantizer\.u_copy\.(start|scale)\[")
 CONE_LIMIT = 3000
 
 # Row order of the table
-SECTIONS = ["partitions", "synthesized", "added by the layout", "clock tree", "hold buffers",
+SECTIONS = ["partitions", "synthesized", "functional change", "added by the layout", "clock tree", "hold buffers",
             "repeaters", "fixed repeaters", "port buffers", "physical only"]
 ROW_ORDER = [
-    "logic", "scan flops", "flops without scan", "clock gates",
+    "logic", "scan flops", "flops without scan", "clock gates", "STATUS.SPILLED",
     "logic remapped by timing repair", "tie cells",
     "leaf buffers", "root and branch buffers", "partition trunk", "delay stages",
     "scan hop between top flops", "scan port (scan_in)", "functional: AXI slices to settings copy",
@@ -402,6 +403,8 @@ class Census:
             self.count("physical only", "other physical-only cells", instance)
         elif name in self.synthesized:
             self.classify_synthesized(instance, master)
+        elif FUNCTIONAL_ECO.match(name):
+            self.count("functional change", "STATUS.SPILLED")
         elif HOLD.match(name):
             self.count("hold buffers", self.hold_kind(instance), instance)
         elif REPEATER.match(name):

@@ -83,3 +83,57 @@ reason = "gs_data[127:121] are reserved in the Gaussian word and ignored"
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "the byte offset within a 32-bit register; accesses are whole words and axi_wstrb selects the bytes of a write"
+
+# Faults planted in the spill bit's RTL, each of which the testbench must catch: the clear that
+# drops an increment in its own cycle, and one-bit mutants of the new logic. The first four run
+# in CI; the others only at a release, to keep CI near its 20 minutes.
+[[fault]]
+patch = "tests/faults/spilled_clear_drops_increment.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spilled_reset_sets.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spilled_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spilled_status_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spilled_always_set.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/spilled_clear_always.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/spilled_clear_ignored.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/spilled_clear_sets.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/spilled_set_clears.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/spilled_status_high.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/spilled_status_inverted.patch"
+fails = "bench"
+release = true
