@@ -15,8 +15,9 @@ Rows 1 to 7 and 22 to 24 keep the severity that their review gave them. Of the o
 fault that loses or corrupts data is rated high and any other fault medium. The last column names the
 testbench run (``test=NAME``) or the layout run that covers the row. Every testbench run named
 here passes in both simulators and in the bench check of each of the four sign-off runs of the
-release run of release 1.0 (run 13) and of the four sign-off runs of run 16, and the layout
-runs are recorded in ``runs/``. The release run rebuilt
+release run of release 1.0 (run 13), of the four sign-off runs of run 16 and of the four
+sign-off runs of run 23 on release 1.2's layouts, and the layout runs are recorded in
+``runs/``. The release run rebuilt
 both levels' routed layouts equal, byte for byte in DEF, to the frozen ones of run 8, on which
 the layout rows of run 9 were read.
 

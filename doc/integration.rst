@@ -319,6 +319,17 @@ zero, in which every Gaussian is dropped for depth, so set COMMIT before the fir
 a reset. An AXI reset returns COMMIT to 0 and clears the settings registers, so write them
 again before setting COMMIT.
 
+Spill status
+------------
+
+From release 1.2, ``STATUS[10]`` (SPILLED) tells the driver whether any list spilled since the
+last ``CTRL.CLEAR`` or core reset. After a pass, read STATUS once instead of the eight
+``OVERFLOW[p]`` counters, which each cross to ``clk_core`` and back, and read the counters only
+when the bit is 1. The bit is cleared together with the counters by ``CTRL.CLEAR`` and by the
+core reset, and an AXI reset leaves it as it is. *Counters and tables* in *Ports and registers*
+gives the exact rule. Release 1.1's STATUS reads 0 in bit 10, so a driver that tests the bit
+needs release 1.2.
+
 Base revision figures
 ---------------------
 
@@ -453,3 +464,8 @@ clock arrival of the block's registers, are unchanged as a method; flat timing o
 that mean at 426.2 ps for ``clk_core`` at SS (51.4 ps of skew) and 480.7 ps for ``clk_axi``,
 against 430.8 ps and 533.5 ps in release 1.0. Its figures are in ``runs/port_clocking.rst``.
 
+Release 1.2 adds ``STATUS[10]`` (*Spill status* above) and changes nothing else that an
+integrator sees: the ports, pins, outline, clocks and budgets are release 1.1's. Its layouts
+passed sign-off at both levels of both revisions in run 23 (``runs/spill_bit_eco.rst``), the
+base top with its faults check run apart. Its release run has not been run yet, so release 1.1
+stays the signed-off release until it passes.

@@ -828,9 +828,11 @@ summarizes, on the core reset of the top (``top_rst_n``):
 
 ``overflow_increment[p]`` is the spill merge's register that makes ``OVERFLOW[p]`` count, so
 the bit is set at the edge at which a counter takes its increment. ``counter_clear`` is the
-one-cycle clear from the core side of the register crossing, which also clears the counters:
-``clear_request`` is the AXI register that holds a CLEAR for two core cycles, and
-``clear_acknowledge`` follows it one core cycle later.
+one-cycle clear from the core side of the register crossing, which also clears the counters.
+``clear_request`` is the AXI register that asks for a CLEAR and stays high for at least two
+core cycles, and ``clear_acknowledge`` follows it one core cycle later, so their AND is high for
+exactly one core cycle.
+
 The AXI slave reads the flop directly into ``STATUS[10]``, as it reads ``core_in_reset`` into
 ``STATUS[9]``. The path crosses from ``clk_core`` to ``clk_axi`` with no synchronizer, because
 the two clocks are synchronous (*Clocks*), and is timed as a single-cycle path of ``clk_core``
@@ -985,6 +987,13 @@ The partition's RTL is unchanged. The netlist,
 floorplan, pins and clock tree freeze later, at netlist freeze, before the timing ECO of the
 upper bin.
 
+For release 1.2 the top's RTL is frozen again at commit a29f42b, whose one change is
+``STATUS[10]`` SPILLED (*Spill summary bit*): the driver asked for one register that tells
+whether a pass spilled, in place of eight reads that cross to ``clk_core``. Release 1.1's
+versions of the three files that it changed stay in ``eco/start``, because the layout is not
+built again from the new RTL: the bit is added to release 1.1's routed top by the functional
+ECO.
+
 Netlist freeze
 --------------
 
@@ -1004,6 +1013,11 @@ unchanged from 5ae344a. The top's stages up to the clock tree build the same dat
 commit cc8679a; the two commits after it change the route stage alone, which keeps the vias
 onto M1 pins inside the pins and the clock nets' first routing. The top's outline, pins, partition placements and grid are those of
 release 1.0, and the upper bin's top is made again from the new frozen top by the timing ECO.
+
+Release 1.2 keeps release 1.1's netlist freeze. The flow rebuilds release 1.1's routed top
+from ``eco/start`` as ``build/binner/7_finish.odb``, byte-equal in DEF to release 1.1's, and the
+functional ECO adds the spill bit to it as ``build/binner/final.odb``. That database is the new
+frozen base of the top, and the upper bin's top is made from it by the timing ECO.
 
 Release 1.0
 -----------
@@ -1029,3 +1043,15 @@ session, and run 19 before it with the same figures), ``make signoff`` with
 SIGNOFF PASS for ``bin_engine``, ``binner``, ``bin_engine_900`` and ``binner_900`` with the
 release bars, each against its committed record, and SIGNOFF STEPS PASS. Release 1.0 is the
 earlier release.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS[10]`` SPILLED (*Spill summary bit*) to release 1.1's routed base top
+by the functional ECO, and makes the upper bin from the new base by the timing ECO, whose
+first round also sizes up the drivers of ``sp_data[32]``. The partition does not change. Its
+layouts were signed off with ``--record`` (run 23), and the records in ``runs/signoff.csv`` are
+the ones that its release run compares against. Its release run, ``make signoff`` with
+``SIGNOFF_FLAGS=--release`` on a clean checkout with an empty build folder, started at the
+beginning of a session, has not been run yet; until it passes, release 1.1 stays the signed-off
+release.

@@ -681,6 +681,66 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 0
      - 
      - :doc:`release`
+   * - 22
+     - binner
+     - functional ECO of the spill bit on release 1.1's rebuilt top, flow's extraction, 1,111 ps
+     - +13.0
+     - 0
+     - +14.2
+     - 
+     - 0
+     - 122,677.6
+     - :doc:`spill_bit_eco`
+   * - 22
+     - binner
+     - sign-off of the ECO's top, 1,149.4 ps
+     - +34.5
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 
+     - :doc:`spill_bit_eco`
+   * - 23
+     - bin_engine
+     - sign-off on the new RTL, 1,149.4 ps
+     - +4.1
+     - 0
+     - +7.7
+     - 
+     - 0
+     - 7,698.3
+     - :doc:`spill_bit_eco`
+   * - 23
+     - bin_engine
+     - sign-off on the new RTL, 1,111.1 ps
+     - +16.2
+     - 0
+     - +7.6
+     - 
+     - 0
+     - 7,698.3
+     - :doc:`spill_bit_eco`
+   * - 23
+     - binner
+     - sign-off with ``--record``, 1,149.4 ps
+     - +34.5
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 
+     - :doc:`spill_bit_eco`
+   * - 23
+     - binner
+     - sign-off with ``--record`` after the upper bin's first round, 1,111.1 ps
+     - +23.9
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 
+     - :doc:`spill_bit_eco`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.

@@ -32,32 +32,32 @@ bin_engine_900,wire_length_um,159233
 binner,bench_cycles,10416
 binner,bench_drain_per_kcycle,1000
 binner,bench_intake_per_kcycle,1000
-binner,cell_area_um2,5146.38
+binner,cell_area_um2,5148.46
 binner,core_area_um2,198947
 binner,die_area_um2,200943
 binner,excepted_endpoints,8
 binner,exceptions,6
-binner,hold_slack_ns,0.008772
+binner,hold_slack_ns,0.008793
 binner,max_delays_ns,6.1494
 binner,period_ns,1.1494
-binner,power_mw,314.282
-binner,setup_slack_ns,0.036801
-binner,synth_cells,20795
-binner,timed_endpoints,39705
-binner,wire_length_um,590207
+binner,power_mw,314.283
+binner,setup_slack_ns,0.034535
+binner,synth_cells,20872
+binner,timed_endpoints,39709
+binner,wire_length_um,590986
 binner_900,bench_cycles,10416
 binner_900,bench_drain_per_kcycle,1000
 binner_900,bench_intake_per_kcycle,1000
-binner_900,cell_area_um2,5146.38
+binner_900,cell_area_um2,5148.59
 binner_900,core_area_um2,198947
 binner_900,die_area_um2,200943
 binner_900,excepted_endpoints,8
 binner_900,exceptions,6
-binner_900,hold_slack_ns,0.008772
+binner_900,hold_slack_ns,0.008793
 binner_900,max_delays_ns,6.1111
 binner_900,period_ns,1.1111
-binner_900,power_mw,321.12
-binner_900,setup_slack_ns,0.023905
-binner_900,synth_cells,20795
-binner_900,timed_endpoints,39705
-binner_900,wire_length_um,590207
+binner_900,power_mw,321.122
+binner_900,setup_slack_ns,0.023855
+binner_900,synth_cells,20872
+binner_900,timed_endpoints,39709
+binner_900,wire_length_um,590978
