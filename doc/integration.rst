@@ -464,7 +464,7 @@ clock arrival of the block's registers, are unchanged as a method; flat timing o
 that mean at 426.2 ps for ``clk_core`` at SS (51.4 ps of skew) and 480.7 ps for ``clk_axi``,
 against 430.8 ps and 533.5 ps in release 1.0. Its figures are in ``runs/port_clocking.rst``.
 
-Release 1.2 adds ``STATUS[10]`` (*Spill status* above) and changes nothing else that an
+Release 1.2, commit f9cb0ed, adds ``STATUS[10]`` (*Spill status* above) and changes nothing else that an
 integrator sees: the ports, pins, outline, clocks and budgets are release 1.1's. Its layouts
 passed sign-off at both levels of both revisions in run 23 (``runs/spill_bit_eco.rst``), the
 base top with its faults check run apart. Its release run has not been run yet, so release 1.1

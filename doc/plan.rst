@@ -1051,7 +1051,8 @@ Release 1.2 adds ``STATUS[10]`` SPILLED (*Spill summary bit*) to release 1.1's r
 by the functional ECO, and makes the upper bin from the new base by the timing ECO, whose
 first round also sizes up the drivers of ``sp_data[32]``. The partition does not change. Its
 layouts were signed off with ``--record`` (run 23), and the records in ``runs/signoff.csv`` are
-the ones that its release run compares against. Its release run, ``make signoff`` with
+the ones that its release run compares against. Release 1.2 is commit f9cb0ed. Its release
+run, ``make signoff`` with
 ``SIGNOFF_FLAGS=--release`` on a clean checkout with an empty build folder, started at the
 beginning of a session, has not been run yet; until it passes, release 1.1 stays the signed-off
 release.
