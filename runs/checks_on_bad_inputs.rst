@@ -151,5 +151,13 @@ build folder, and failed as it should. None of the broken inputs is committed.
    * - Upper bin's design description of the top
      - the upper bin's clock limits without the entry of ``clk_axi``
      - ``upper bin design: ... gives no period for clock clk_axi`` and exit 1
+   * - Spill bit ECO: the register that takes the read term keeps its true value
+     - ``axi_rdata[10]``'s flop checked against the port ``axi_rdata[9]`` (a scratch session of
+       the ECO's steps on release 1.1's routed top)
+     - ``spill bit: u_axi_regs.axi_rdata[10] does not drive axi_rdata[9] with its own value``
+   * - Spill bit ECO: no start cell moved or changed
+     - ``u_axi_regs.read_state[0]`` moved by one site after the placement step, in the same
+       session
+     - ``spill bit: 1 start cells moved, went or changed in the clock step``
 
 Not run on a bad input: the reset check of the partition netlist.
