@@ -125,6 +125,12 @@ module drain_control
   assign pick = any_current ? current_pick : next_pick;
   assign all_dead = skip && (&dead);
 
+  // Clear the issued list and every list below it in its row. Those were passed
+  // over as dead, and must not follow higher tiles once SKIP falls.
+  logic [TILES-1:0] pick_and_below;
+
+  assign pick_and_below = pick | (pick - 1'b1);
+
   // Check that the picked list fits the output buffer
   logic [4:0]       space;
   logic [TILES-1:0] current_fits;
@@ -201,7 +207,7 @@ module drain_control
       draining <= !issue_end;
       current_valid <= next_valid;
       current_slice <= next_slice;
-      current_todo <= issue_list ? (next_todo & ~pick) : next_todo;
+      current_todo <= issue_list ? (next_todo & ~pick_and_below) : next_todo;
       current_counts <= next_counts;
       next_valid <= (slices_left != '0);
       next_slice <= load_slice;
@@ -209,7 +215,7 @@ module drain_control
       next_counts <= load_counts;
       slices_left <= slices_left & ~load_onehot;
     end else if (issue_list) begin
-      current_todo <= current_todo & ~pick;
+      current_todo <= current_todo & ~pick_and_below;
     end else if (issue_end) begin
       draining <= 1'b0;
     end
