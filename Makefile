@@ -16,7 +16,7 @@ PART_SDC := constraints/bin_engine.func.sdc constraints/margins.sdc
 TOP_SDC := constraints/binner.func.sdc constraints/margins.sdc
 LIBRARIES := flow/common/libraries.tcl
 
-.PHONY: all synth synth-bin_engine synth-binner synth-binner-start bin_engine bin_engine-floorplan bin_engine-power \
+.PHONY: all synth synth-bin_engine synth-binner bin_engine bin_engine-floorplan bin_engine-power \
 	bin_engine-place bin_engine-repair bin_engine-groute bin_engine-picture bin_engine-abstract \
 	equiv equiv-ci ci-flow clean-bin_engine
 
@@ -35,15 +35,6 @@ synth-binner: bin_engine-abstract
 	@$(STAGE) $(TOP)/synth $(TOP)/synth.v -- tools/synth.tcl tools/tools.mk $(TOP_SDC) $(TOP_RTL) $(PART_VIEW) -- \
 	  env PERIOD=$(PERIOD) SYNTH_MACROS="$(PART_VIEW)" SYNTH_BLACKBOX="" \
 	  $(SYNTH) binner $(TOP)/synth.v constraints/binner.func.sdc $(TOP_RTL)
-
-# The top's layout starts from release 1.1's RTL, which eco/start keeps for the files that the
-# spill bit's ECO changed. The spill bit is added to the routed layout by that ECO.
-START_TOP_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard eco/start/$(file)),$(file)))
-
-synth-binner-start: bin_engine-abstract
-	@$(STAGE) $(TOP)/start/synth $(TOP)/start/synth.v -- tools/synth.tcl tools/tools.mk $(TOP_SDC) $(START_TOP_RTL) $(PART_VIEW) -- \
-	  env PERIOD=$(PERIOD) SYNTH_MACROS="$(PART_VIEW)" SYNTH_BLACKBOX="" \
-	  $(SYNTH) binner $(TOP)/start/synth.v constraints/binner.func.sdc $(START_TOP_RTL)
 
 # Partition layout, one saved database a stage
 bin_engine: bin_engine-groute
@@ -161,4 +152,3 @@ ci:
 -include flow/dft.mk
 -include flow/signoff.mk
 include eco/eco.mk
-include eco/spill_bit/spill_bit.mk

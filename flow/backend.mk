@@ -49,7 +49,7 @@ TOP_LAYOUT := env PERIOD=$(PERIOD) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" 
   PART_LIB_SS=$(TOP_VIEWS)/bin_engine_SS.lib PART_LIB_FF=$(TOP_VIEWS)/bin_engine_FF.lib \
   PART_LATENCY_SS=$(TOP_VIEWS)/bin_engine_SS.latency $(PNR)
 
-.PHONY: binner-cts binner-route binner-finish binner-gds binner-backend
+.PHONY: binner-cts binner-route binner-final binner-gds binner-backend
 
 binner-backend: binner-gds
 
@@ -62,10 +62,8 @@ binner-route: binner-cts
 	@$(STAGE) $(TOP)/6_route $(TOP)/6_route.odb -- flow/binner/route_detail.tcl flow/binner/clock_stages.tcl $(TOP_BACKEND_INPUTS) $(TOP)/5_cts.odb -- \
 	  $(TOP_LAYOUT) flow/binner/route_detail.tcl
 
-# The routed and filled top of release 1.1, which the spill bit's ECO (eco/spill_bit) takes to
-# the final database
-binner-finish: binner-route
-	@$(STAGE) $(TOP)/7_finish $(TOP)/7_finish.odb $(TOP)/7_finish.def $(TOP)/7_finish.spef $(TOP)/7_finish.v -- \
+binner-final: binner-route
+	@$(STAGE) $(TOP)/final $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v -- \
 	  flow/binner/finish.tcl $(TOP_BACKEND_INPUTS) $(TOP)/6_route.odb -- $(TOP_LAYOUT) flow/binner/finish.tcl
 
 binner-gds: binner-final bin_engine-gds

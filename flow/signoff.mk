@@ -61,7 +61,7 @@ signoff-binner-both:
 signoff-bin_engine: bin_engine-backend
 	signoff run signoff/bin_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_PART_DIR)
 
-signoff-binner: binner-backend synth-binner binner-start-db
+signoff-binner: binner-backend
 	signoff run signoff/binner.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_DIR)
 
 # Time both levels flat at every corner and mode
@@ -82,7 +82,7 @@ level-checks:
 
 # Count the routed top's cells by class, against the base layout's table. CENSUS_LOG names a
 # stage log whose final cell count must agree.
-CENSUS_SYNTH ?= $(BUILD)/binner/start/synth.v
+CENSUS_SYNTH ?= $(BUILD)/binner/synth.v
 CENSUS_BEFORE ?= runs/top_cells.base.csv
 CENSUS_LOG ?= $(BUILD)/binner/final.log
 

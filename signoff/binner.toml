@@ -13,14 +13,6 @@ synth = "build/binner/synth.v"
 def = "build/binner/final.def"
 gds = "build/binner/final.gds"
 
-# Release 1.2 adds STATUS.SPILLED to release 1.1's routed top by a functional ECO, which places
-# its new cells in free sites and leaves every start cell where it was
-[frozen]
-start = "build/binner/start.odb"
-keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["eco_spilled_reg"]
-reason = "the ECO adds the SPILLED flop and its logic around release 1.1's placement, and hangs the flop on an existing leaf of the clock tree"
-
 # Functional mode at the base revision's period
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@
 
 BINNER_THREADS ?= 4
 BINNER_BUILD ?= $(BUILD)/binner
-BINNER_NETLIST ?= $(BUILD)/binner/start/synth.v
+BINNER_NETLIST ?= $(BUILD)/binner/synth.v
 BINNER_SDC ?= constraints/binner.func.sdc
 PART_ABSTRACT ?= $(BUILD)/bin_engine/abstract
 PART_LEF ?= $(PART_ABSTRACT)/bin_engine.lef
@@ -21,7 +21,7 @@ BINNER_VIEWS = flow/binner/views.tcl $(LAYOUT_HOOK) flow/common/physical.tcl flo
 
 binner: binner-groute binner-picture
 
-binner-floorplan: synth-binner-start
+binner-floorplan: synth-binner
 	@$(STAGE) $(BINNER_BUILD)/2_floorplan $(BINNER_BUILD)/2_floorplan.odb -- flow/binner/floorplan.tcl \
 	  flow/binner/pdn.tcl flow/common/scan_swap.tcl $(BINNER_VIEWS) $(BINNER_NETLIST) $(TOP_SDC) -- \
 	  $(BINNER_ENV) $(BINNER_PNR) flow/binner/floorplan.tcl

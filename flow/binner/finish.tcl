@@ -1,13 +1,13 @@
-# Binner top extraction, fill, checks and the routed database
+# Binner top extraction, fill, checks and hand-off files
 
 source flow/binner/corner_views.tcl
 read_db $build/6_route.odb
 
 # Extract the routed wires, and read them back into each corner
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/7_finish.spef
+write_spef $build/final.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/7_finish.spef
+  read_spef -corner $corner $build/final.spef
 }
 
 # Read the constraints on the extracted wires, in sign-off's order. The port budgets take
@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/7_finish.spef
+  read_spef -corner $corner $build/final.spef
 }
 
 # Time the routed top, setup at the slow corner and hold at both. Fill cells are not
@@ -31,11 +31,11 @@ foreach corner {SS FF} {
   report_clock_skew -setup -corner $corner -digits 1
   report_clock_skew -hold -corner $corner -digits 1
 }
-report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded -digits 1 > $build/7_finish.setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded -digits 1 > $build/7_finish.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/7_finish.electrical.rpt
-report_clock_latency -digits 1 > $build/7_finish.latency.rpt
-set stage finish
+report_checks -path_delay max -corner SS -group_path_count 20 -format full_clock_expanded -digits 1 > $build/final.setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded -digits 1 > $build/final.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final.electrical.rpt
+report_clock_latency -digits 1 > $build/final.latency.rpt
+set stage final
 source flow/common/figures.tcl
 
 # Fill the rows. Decap cells are left out, because their metal placed after routing can
@@ -45,11 +45,11 @@ global_connect
 check_placement -verbose
 
 # Check antennas and the supply nets
-set antennas [check_antennas -report_file $build/7_finish.antenna.rpt]
+set antennas [check_antennas -report_file $build/final.antenna.rpt]
 puts "antenna: $antennas violations"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $build/7_finish.odb
-write_def $build/7_finish.def
-write_verilog $build/7_finish.v
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
