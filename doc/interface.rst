@@ -45,12 +45,12 @@ every core register is cleared at edge k + 4 and at each edge after it until edg
 j is the first edge that samples the pin high again. ``gs_ready`` and ``rt_ready`` follow the
 reset line as well as their flops, so they are low from edge k + 3 and no transfer is taken on
 an edge that clears the core. ``sp_valid`` and ``rc<n>_valid`` are low from edge k + 4. All of
-them stay low until at least edge j + 4. An AXI reset works the same way with two stages:
-cleared from the second rising edge of ``clk_axi`` after the first one that samples
-``rst_axi_n`` low, and released two AXI edges after the pin is sampled high. ``axi_awready``,
-``axi_wready`` and ``axi_arready`` drop one AXI edge before the first clearing edge. The minimum lengths leave one cycle of
-margin for a first stage that samples the pin on its edge, and cover the four-phase handshakes
-between the domains.
+them are still low at edge j + 4, so none of them is sampled high before edge j + 5. An AXI
+reset works the same way with two stages: cleared from the second rising edge of ``clk_axi``
+after the first one that samples ``rst_axi_n`` low, and released two AXI edges after the pin is
+sampled high. ``axi_awready``, ``axi_wready`` and ``axi_arready`` drop one AXI edge before the
+first clearing edge. The minimum lengths leave one cycle of margin for a first stage that
+samples the pin on its edge, and cover the four-phase handshakes between the domains.
 
 A reset of one domain alone leaves the other running:
 
@@ -183,8 +183,9 @@ Each beat that is not empty is checked in this order:
    ``DROP_DEPTH`` counts it.
 3. Key. ``diff = depth - start[s]`` is truncated toward zero to 24 significant bits. The
    key is ``min(255, floor(diff * scale[s]))``, with the product taken exactly. Operands and
-   differences below 2^-126 are taken as zero. A negative scale gives key 0. A scale with an
-   exponent of 255 gives 255 when ``diff`` is not zero. A zero ``diff`` gives key 0.
+   differences below 2^-126 are taken as zero. A negative scale gives key 0 whatever its
+   exponent. A positive scale with an exponent of 255 gives 255 when ``diff`` is not zero. A
+   zero ``diff`` gives key 0.
 
 Binning
 ~~~~~~~
@@ -229,7 +230,9 @@ it is written. Block ``b`` is dead when bits [14:0] of its transmittance, as an 
 integer, are below bits [14:0] of the threshold. The tile's mask becomes the old mask AND the
 live blocks, or zero when ``kill`` is set, so a dead block stays dead for the rest of the
 pass. A tile is dead when its mask is zero. ``CTRL.SKIP`` at 0 turns skipping of dead tiles
-and slices off; their lists are then sent with a mask of zero.
+and slices off; their lists are then sent with a mask of zero. A ``CTRL.SKIP`` write acts on
+every drain decision from the third core cycle after the edge that raises its ``axi_bvalid``,
+and a drain keeps its slice and tile order whatever SKIP does.
 
 A return word at the pin in core cycle ``c`` governs every drain decision from cycle
 ``c + 7`` on. With ``rc<n>_ready`` high and no entry of an earlier list still waiting in the
@@ -364,8 +367,9 @@ may rise and fall freely. A spill or render port whose ready stays low holds its
 Registers
 ---------
 
-AXI4-Lite with a 13-bit byte address and 32-bit data. The slave takes one write and one read
-at a time; AW and W may come in either order. Byte strobes apply to writable registers. An
+AXI4-Lite with a 13-bit byte address and 32-bit data. The slave ignores address bits [1:0].
+It takes one write and one read at a time; AW and W may come in either order. Byte strobes
+apply to writable registers. Bits that the table does not list read 0 and ignore writes. An
 unmapped address, or a write to a read-only register, answers SLVERR, reads as 0 and changes
 nothing.
 
@@ -441,8 +445,13 @@ nothing.
      -
      - partition p, tile t: block 2w in [15:0], block 2w + 1 in [31:16]
 
-Partition p is idle when it holds no binned pass, is not draining, has no list outstanding,
-and its intake queue, spill queue and output buffer are empty.
+Partition p is idle when it holds no binned pass, is not draining, has no list outstanding, its
+intake queue, tile expander, list writer and spill queue are empty, and every list and end beat
+that its drain decided has been taken on ``rc<n>_*``. A partition holds a binned pass from
+taking the pass's marker until its drain ends, so entries of a pass whose marker has not come
+leave it idle once they are written. ``STATUS[8]`` is 1 when no beat is in the input skid, the
+quantizer, the broadcast queue or the broadcast and spine registers, no return word is in the
+ingress, and no spill word is at the spine base or on ``sp_*``.
 
 Counters and tables
 ~~~~~~~~~~~~~~~~~~~

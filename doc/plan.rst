@@ -534,8 +534,8 @@ Sizes and margins
      - 8 credits a partition
      - the same round trip
    * - Output buffer
-     - 16 entries
-     - 6 cycles from decision to release plus a list of 8
+     - 16 entries behind the head register
+     - 5 entries still reserved at a decision plus a list of 8
    * - Return pin to drain decision
      - 4 to 5 cycles
      - limit of 7 cycles
@@ -576,13 +576,16 @@ base let one partition spill a word each cycle while the others are quiet.
 Output buffer
 ~~~~~~~~~~~~~
 
-The drain reserves room in the output buffer for a whole list when it decides to send it, and
-an entry's room is free for the decision in the cycle after the entry leaves the port. One-entry
-lists sent back to back therefore hold 6 entries at once. To start the next list with no gap,
-its decision must come 5 cycles before the current list's last entry leaves, while up to 8
-entries of a full list are still reserved. Both cases fit in 14 entries, so the buffer has 16.
-It can be laid out as two 8-entry halves, but it is managed as one FIFO whose entries are
-reserved by list length, not as one buffer per list.
+The drain reserves room in the output buffer for a whole list when it decides to send it. The
+buffer has 16 entries behind the head register that drives ``rc_*``, and an entry's room is
+free for a decision from the second cycle after the entry moves into the head register. With
+``rc_ready`` high, the first entry of a list decided in cycle d moves into the head register at
+the end of d + 4 and its room is free from d + 6, so one-entry lists sent back to back hold 6
+entries at once. To start the next list with no gap, its decision must come 5 cycles before its
+first entry is offered. The entries offered in the decision's cycle and the four after it still
+hold their room then, so a list of 8 brings the reservation to 13. Both cases fit in 16 with
+room to spare. The buffer can be laid out as two 8-entry halves, but it is managed as one FIFO
+whose entries are reserved by list length, not as one buffer per list.
 
 Return path
 ~~~~~~~~~~~
