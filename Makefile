@@ -41,7 +41,7 @@ bin_engine: bin_engine-groute
 
 bin_engine-floorplan: synth-bin_engine
 	@$(STAGE) $(PART)/1_floorplan $(PART)/1_floorplan.odb -- flow/bin_engine/floorplan.tcl flow/common/physical.tcl \
-	  $(LIBRARIES) flow/common/scan_swap.tcl $(PART)/synth.v $(PART_SDC) -- $(LAYOUT) flow/bin_engine/floorplan.tcl
+	  $(LIBRARIES) flow/common/scan_swap.tcl flow/bin_engine/pins.csv $(PART)/synth.v $(PART_SDC) -- $(LAYOUT) flow/bin_engine/floorplan.tcl
 
 bin_engine-power: bin_engine-floorplan
 	@$(STAGE) $(PART)/2_power $(PART)/2_power.odb -- flow/bin_engine/power.tcl $(LIBRARIES) $(PART)/1_floorplan.odb -- \

@@ -111,21 +111,29 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Cut the rows around the macros, which leaves each one a halo
 cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
 
-# Place the spine interface on the right edge above and below the table, with the clock at
-# mid-height on M6, which crosses the table
-set spine_ports {}
-foreach pattern {bc_* sp_* rt_* tr_* cfg_* st_* part_id* rst_n} {
-  foreach port [get_ports $pattern] { lappend spine_ports [get_full_name $port] }
+# Place every signal pin as the frozen floorplan has it, so that the top's render pins, which
+# follow the mirrored partitions' pins, stay where the chip expects them
+set pin_table [open flow/bin_engine/pins.csv]
+set placed_pins 0
+foreach line [split [read $pin_table] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
+  lassign [split $line ","] name layer left bottom right top status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: $name of the frozen table is not a port of the netlist"
+  }
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
+  $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+  incr placed_pins
 }
-set render_ports [lmap port [get_ports rc_*] { get_full_name $port }]
-set scan_ports [lmap port [get_ports scan_*] { get_full_name $port }]
-set die_x [expr {$core_x + $margin}]
-set die_y [expr {$core_y + $margin}]
-place_pin -pin_name clk_core -layer M6 -location [list $die_x [expr {$die_y / 2}]] -force_to_die_boundary
-set_io_pin_constraint -pin_names $spine_ports -region right:*
-set_io_pin_constraint -pin_names $render_ports -region bottom:[expr {$margin}]-[expr {$margin + 40.0}]
-set_io_pin_constraint -pin_names $scan_ports -region top:[expr {$row_end + $halo}]-[expr {$table_x - $halo}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -exclude right:[expr {$table_y - $halo}]-[expr {$table_top + $halo}]
+close $pin_table
+set ports [llength [get_ports *]]
+if {$placed_pins != $ports} {
+  error "pins: $placed_pins placed from the frozen table, but the netlist has $ports ports"
+}
+puts "pins: $placed_pins placed from the frozen table"
 
 # Swap in the scan flops
 set scan_enable_port scan_en
