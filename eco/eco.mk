@@ -142,6 +142,13 @@ flat-timing-900:
 	@python3 scripts/flat_timing.py --tool "$(FLAT_PNR)" --top $(SIGNOFF_900_TOP_DIR) --part $(SIGNOFF_900_PART_DIR) \
 	  --out $(OWN)/flat_900 --period "$(FLAT_900_PERIOD)" --jobs $(FLAT_JOBS)
 
+# Skew window of the upper bin's clock pins, on its own sign-off run and partition views
+.PHONY: clock-window-900
+clock-window-900:
+	@$(MAKE) --no-print-directory clock-window CLOCK_WINDOW_DEF=$(SIGNOFF_900_TOP_DIR)/layout/final.def \
+	  CLOCK_WINDOW_SPEF=$(SIGNOFF_900_TOP_DIR)/parasitics/%.spef CLOCK_WINDOW_VIEWS=$(ECO_PART_VIEWS) \
+	  CLOCK_WINDOW_PERIOD=$(FLAT_900_PERIOD) CLOCK_WINDOW_OUT=$(OWN)/clock_window_900
+
 # Add the partition's static IR drop to the top's at the upper bin
 ir-sum-900:
 	@python3 scripts/ir_sum.py --top $(SIGNOFF_900_TOP_DIR)/report.json --part $(SIGNOFF_900_PART_DIR)/report.json

@@ -21,7 +21,7 @@ LEVEL_PART_LEF ?= $(BUILD)/bin_engine/abstract_routed/bin_engine.lef
 # ECO. The two revisions' sign-off runs of a level go side by side.
 SIGNOFF_STEPS := bin_engine-backend eco-bin_engine signoff-bin_engine-both binner-backend eco-binner signoff-binner-both \
   dft dft-final dft-eco flat-timing flat-timing-900 level-checks eco-level-checks ir-sum ir-sum-900 eco-count eco-equiv \
-  cell-census notch-windows hold-margins port-clocks handoff
+  cell-census notch-windows hold-margins port-clocks clock-window clock-window-900 handoff
 SIGNOFF_REPORTS = $(SIGNOFF_PART_DIR) $(SIGNOFF_TOP_DIR) $(SIGNOFF_900_PART_DIR) $(SIGNOFF_900_TOP_DIR)
 
 # Options of every sign-off run, such as --release
@@ -68,6 +68,32 @@ signoff-binner: binner-backend
 flat-timing:
 	@python3 scripts/flat_timing.py --tool "$(FLAT_PNR)" --top $(SIGNOFF_TOP_DIR) --part $(SIGNOFF_PART_DIR) \
 	  --out $(OWN)/flat --period "$(FLAT_PERIOD)" --jobs $(FLAT_JOBS)
+
+# Skew window of clk_axi against clk_core at the pins, from the worst slacks between the two
+# domains on sign-off's layout and wires, one session a corner. CLOCK_WINDOW_SPEF names one
+# file for every corner, or a pattern in which % stands for the corner.
+CLOCK_WINDOW_THREADS ?= 4
+CLOCK_WINDOW_PNR = $(subst -threads $(THREADS),-threads $(CLOCK_WINDOW_THREADS),$(PNR))
+CLOCK_WINDOW_DEF ?= $(SIGNOFF_TOP_DIR)/layout/final.def
+CLOCK_WINDOW_SPEF ?= $(SIGNOFF_TOP_DIR)/parasitics/%.spef
+CLOCK_WINDOW_VIEWS ?= $(BUILD)/bin_engine/abstract_routed
+CLOCK_WINDOW_PERIOD ?= $(FLAT_PERIOD)
+CLOCK_WINDOW_OUT ?= $(OWN)/clock_window
+
+.PHONY: clock-window
+
+clock-window:
+	@mkdir -p $(CLOCK_WINDOW_OUT)
+	@for corner in SS TT FF; do \
+	  echo "clock window: $$corner started, log in $(CLOCK_WINDOW_OUT)/$$corner.log"; \
+	  env CLOCK_WINDOW_CORNER=$$corner CLOCK_WINDOW_DEF=$(CLOCK_WINDOW_DEF) \
+	    CLOCK_WINDOW_SPEF=$(subst %,$$corner,$(CLOCK_WINDOW_SPEF)) CLOCK_WINDOW_VIEWS=$(CLOCK_WINDOW_VIEWS) \
+	    PERIOD=$(CLOCK_WINDOW_PERIOD) $(CLOCK_WINDOW_PNR) scripts/clock_window.tcl > $(CLOCK_WINDOW_OUT)/$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep "^clock window:" $(CLOCK_WINDOW_OUT)/$$corner.log; \
+	  if [ $$status -ne 0 ]; then echo "CLOCK WINDOW FAIL: $$corner ended with status $$status"; exit 1; fi; \
+	done
+	@echo "CLOCK WINDOW PASS"
 
 # Hold each final layout to the floorplan, layer and SLVT targets
 level-checks:
