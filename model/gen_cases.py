@@ -440,6 +440,24 @@ def spilled(rng):
     return case
 
 
+# Passes of the SKIP sweep after the one that times it
+SKIP_SWEEP = 40
+
+
+def skip_clear(rng):
+    case = Case("skip_clear")
+    settings = uniform_settings(1.0, 1.0, 256.0, 0, 0, 0x3000)
+
+    # Three Gaussians over partition 1's group, in slices 2, 5 and 9. The bench kills
+    # tile 3 in slice 2 and clears CTRL.SKIP while slices 5 and 9 are drained.
+    for index in range(SKIP_SWEEP + 1):
+        beats = [group_beat(0x10000 * (index + 1) + number, rng, settings, 1, slice_index)
+                 for number, slice_index in enumerate((2, 5, 9))]
+        result = case.add(beats, settings, write_settings=index == 0)
+        assert [len(result.lists[part]) for part in range(bm.NUM_PARTS)] == [0, 48, 0, 0, 0, 0, 0, 0]
+    return case
+
+
 def random_passes(name, rng, passes, size):
     case = Case(name)
     settings = random_settings(rng)
@@ -477,7 +495,7 @@ def main():
              dropped_last(random.Random(4)), spills(random.Random(5)), config_loads(random.Random(6)),
              reset_passes(random.Random(7)), random_passes("registers", random.Random(8), 2, 20),
              random_passes("random_1", random.Random(11), 8, 60), random_passes("random_2", random.Random(12), 8, 60),
-             spilled(random.Random(13))]
+             spilled(random.Random(13)), skip_clear(random.Random(14))]
     for case in cases:
         case.write(args.out)
 

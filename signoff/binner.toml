@@ -129,3 +129,11 @@ release = true
 patch = "tests/faults/spilled_status_inverted.patch"
 fails = "bench"
 release = true
+
+# The drain's tile order once SKIP is cleared in the middle of a slice: an issued list that
+# clears only its own bit of its row lets a dead list passed over before come after it. It runs
+# only at a release, to keep CI near its 20 minutes.
+[[fault]]
+patch = "tests/faults/drain_order_below_kept.patch"
+fails = "bench"
+release = true

@@ -743,6 +743,11 @@ module binner_tb;
     return value;
   endfunction
 
+  // List whose return also sets kill, in any mode
+  int kill_part = -1;
+  int kill_slice = 0;
+  int kill_tile = 0;
+
   // Mode 0 returns every block live, 1 random transmittances and kills, 2 a kill,
   // 3 one block in sixteen just under the threshold.
   function automatic logic [267:0] make_return(int mode, int pass, int part, int slice, int tile);
@@ -757,6 +762,7 @@ module binner_tb;
       else word[16 * b +: 16] = block_value(pass_threshold[pass]);
     end
     if (mode == 2 || (mode == 1 && chance(6))) word[267] = 1'b1;
+    if (part == kill_part && slice == kill_slice && tile == kill_tile) word[267] = 1'b1;
     return word;
   endfunction
 
@@ -794,6 +800,16 @@ module binner_tb;
 
   int boundary_cases = 0;
 
+  // CTRL write that clears SKIP during one pass, started in cycle skip_clear_start
+  int skip_clear_pass = -1;
+  longint skip_clear_start = 0;
+
+  // A dead list may be sent once that write was taken before the list's decision.
+  function automatic bit skip_cleared_before(int pass, longint decision_high);
+    if (pass != skip_clear_pass || last_aw_cycle < skip_clear_start || last_w_cycle < skip_clear_start) return 0;
+    return ((last_aw_cycle > last_w_cycle) ? last_aw_cycle : last_w_cycle) < decision_high;
+  endfunction
+
   // A return at the pin in cycle c governs every decision from c + 7 on, and
   // nothing can act before it reaches the partition.
   task automatic check_mask(int part, int tile, logic [15:0] mask, longint offer, longint decision_low);
@@ -811,7 +827,7 @@ module binner_tb;
     if ((may & ~mask) != 0)
       fail($sformatf("partition %0d pass %0d tile %0d: mask %04h lost blocks that no return of this pass killed (%04h)",
                      part, pass, tile, mask, may));
-    if (pass_skip[pass] != 0 && mask == 16'h0000)
+    if (pass_skip[pass] != 0 && mask == 16'h0000 && !skip_cleared_before(pass, offer - 5))
       fail($sformatf("partition %0d pass %0d tile %0d: dead list sent with SKIP on", part, pass, tile));
   endtask
 
@@ -952,6 +968,45 @@ module binner_tb;
         rc_valid_history[p] = {rc_valid_history[p][6:0], rc_valid[p]};
         rc_ready_history[p] = {rc_ready_history[p][6:0], rc_ready[p]};
         rc_ready[p] <= !render_hold[p] && (render_stalls ? stalled_ready(p) : chance(render_ready_percent));
+      end
+    end
+  end
+
+  // Tile order of every render port
+  // The state starts again at a core reset, from the first edge that samples the
+  // pin low until the pin has been sampled high for five edges.
+  int order_pass [8] = '{default: 0};
+  int order_previous [8] = '{default: -1};
+  bit order_in_list [8] = '{default: 1'b0};
+  logic [4:0] order_reset_seen = 5'h1F;
+
+  always @(posedge clk_core) begin
+    int address;
+    string message;
+    order_reset_seen = {order_reset_seen[3:0], !pin_rst_core_n};
+    for (int p = 0; p < 8; p++) begin
+      if (order_reset_seen != 5'h00) begin
+        order_previous[p] = -1;
+        order_in_list[p] = 0;
+      end else if (rc_valid[p] && pin_rc_ready[p]) begin
+        if (rc_end[p]) begin
+          order_pass[p]++;
+          order_previous[p] = -1;
+          order_in_list[p] = 0;
+        end else begin
+          address = int'(rc_data[p][39:32]);
+          if (!order_in_list[p]) begin
+            if (address <= order_previous[p]) begin
+              message = $sformatf("rc%0d pass %0d: list (%0d, %0d) after list (%0d, %0d) of the same pass", p,
+                                  order_pass[p], address >> 4, address & 15, order_previous[p] >> 4,
+                                  order_previous[p] & 15);
+              fail(message);
+              $error("%s", message);
+            end
+            order_previous[p] = address;
+          end
+          order_in_list[p] = !rc_last[p];
+        end
       end
     end
   end
@@ -1105,6 +1160,7 @@ module binner_tb;
       rc_in_list[p] = -1;
       rc_previous_address[p] = -1;
       rc_decision_low[p] = -1000;
+      order_pass[p] = next_pass;
       sp_pass[p] = next_pass;
       sp_index[p] = 0;
     end
@@ -1634,6 +1690,208 @@ module binner_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // CTRL.SKIP cleared during a drain
+
+  // Passes of the skip_clear case after the one that times it
+  localparam int SKIP_SWEEP = 40;
+  localparam int SKIP_PART = 1;
+
+  // Edge that raised axi_bvalid last
+  longint bvalid_rise = -1;
+  logic bvalid_before = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (axi_bvalid === 1'b1 && bvalid_before !== 1'b1) bvalid_rise = cycle - 1;
+    bvalid_before = axi_bvalid;
+  end
+
+  // Lists of the swept partition in the order of the port. Its rc_ready stays
+  // high, so each list is taken in the cycle that it is offered.
+  bit sweep_watch = 0;
+  bit sweep_in_list = 0;
+  int sweep_address [$];
+  longint sweep_offer [$];
+  logic [15:0] sweep_mask [$];
+
+  always @(posedge clk_core) begin
+    if (sweep_watch && rc_valid[SKIP_PART] && pin_rc_ready[SKIP_PART] && !rc_end[SKIP_PART]) begin
+      if (!sweep_in_list) begin
+        sweep_address.push_back(int'(rc_data[SKIP_PART][39:32]));
+        sweep_offer.push_back(cycle);
+        sweep_mask.push_back(rc_data[SKIP_PART][55:40]);
+      end
+      sweep_in_list = !rc_last[SKIP_PART];
+    end
+  end
+
+  function automatic int sweep_index(int slice, int tile);
+    for (int i = 0; i < sweep_address.size(); i++) if (sweep_address[i] == slice * 16 + tile) return i;
+    return -1;
+  endfunction
+
+  // Offer of the first list after a list's place in the slice order
+  function automatic longint offer_after(int slice, int tile);
+    for (int i = 0; i < sweep_address.size(); i++) if (sweep_address[i] > slice * 16 + tile) return sweep_offer[i];
+    return -1;
+  endfunction
+
+  // Where a dead list came out: -1 skipped, 0 in its place, 1 after a higher tile
+  function automatic int list_place(int slice, int tile);
+    int index;
+    index = sweep_index(slice, tile);
+    if (index < 0) return -1;
+    for (int i = 0; i < index; i++) if (sweep_address[i] > slice * 16 + tile) return 1;
+    return 0;
+  endfunction
+
+  function automatic string place_text(int slice, int tile);
+    case (list_place(slice, tile))
+      -1: return $sformatf("(%0d, %0d) skipped", slice, tile);
+      0: return $sformatf("(%0d, %0d) in place with mask %04h", slice, tile, sweep_mask[sweep_index(slice, tile)]);
+      default: return $sformatf("(%0d, %0d) late", slice, tile);
+    endcase
+  endfunction
+
+  // A dead list passed over at a decision that SKIP at 0 governs should have been sent.
+  task automatic check_passed_over(int pass, int slice, int tile, longint rise);
+    longint decision;
+    if (list_place(slice, tile) >= 0) return;
+    decision = offer_after(slice, tile) - 5;
+    if (decision >= rise + 3)
+      fail($sformatf("rc%0d pass %0d: (%0d, %0d) skipped at the decision of cycle %0d, with SKIP cleared from cycle %0d",
+                     SKIP_PART, pass, slice, tile, decision, rise + 3));
+  endtask
+
+  int skip_pass = 0;
+
+  // One sweep pass. Its beats are queued after beat_delay edges from an AXI edge and
+  // the CTRL write of 0x1 starts write_delay edges after it, so that the write is taken
+  // offset cycles after the beats.
+  task automatic skip_attempt(int offset, int handshake, longint reference, output int place5, output int place9);
+    int pass;
+    int beat_delay;
+    int write_delay;
+    longint anchor;
+    longint taken;
+    logic [1:0] response;
+    bit aborted;
+    pass = skip_pass;
+    skip_pass++;
+    beat_delay = (offset - handshake >= 0) ? (offset - handshake) % 2 : handshake - offset;
+    write_delay = offset - handshake + beat_delay;
+    sweep_address.delete();
+    sweep_offer.delete();
+    sweep_mask.delete();
+    align_phase(0);
+    anchor = cycle;
+    skip_clear_pass = pass;
+    skip_clear_start = cycle;
+    fork
+      begin
+        repeat (beat_delay) @(posedge clk_core);
+        @(negedge clk_core);
+        send_pass(pass);
+      end
+      begin
+        repeat (write_delay) @(posedge clk_core);
+        ctrl_value = 32'h1;
+        axi_write_full(13'h000, 32'h1, 4'hF, 0, 0, response, aborted);
+        if (aborted || response != 2'b00) fail("SKIP write of the sweep failed");
+      end
+    join
+    wait_passes(pass + 1);
+    taken = ((last_aw_cycle > last_w_cycle) ? last_aw_cycle : last_w_cycle) - anchor - beat_delay;
+    if (taken != offset) fail($sformatf("SKIP write taken at offset %0d, planned %0d", taken, offset));
+    place5 = list_place(5, 3);
+    place9 = list_place(9, 3);
+    $display("cycle %0d: pass %0d, CTRL taken at offset %0d (%0d from the offer of (5, 4) alone), B raised at %0d: %s, %s",
+             cycle, pass, offset, offset - reference, bvalid_rise - anchor - beat_delay, place_text(5, 3),
+             place_text(9, 3));
+    check_passed_over(pass, 5, 3, bvalid_rise);
+    check_passed_over(pass, 9, 3, bvalid_rise);
+
+    // SKIP back on for the next pass
+    skip_clear_pass = -1;
+    write_ctrl(32'h3);
+  endtask
+
+  // Partition 1 holds one-entry lists on all 16 tiles in slices 2, 5 and 9, and the
+  // return for (2, 3) kills tile 3. CTRL is written to 0x1 at a later cycle in each
+  // pass, from before slice 5 is drained until after slice 9.
+  task automatic run_skip_sweep();
+    longint anchor;
+    int handshake;
+    int first;
+    int last;
+    int slice5;
+    int over5;
+    int end9;
+    int place5;
+    int place9;
+    int in_place;
+    int between;
+    int after;
+    logic [1:0] response;
+    bit aborted;
+    switch_case("skip_clear");
+    write_ctrl({30'd0, pass_skip[0][0], 1'b0});
+    write_settings(0);
+    write_ctrl({30'd0, pass_skip[0][0], 1'b1});
+    return_mode = 0;
+    return_delay_max = 0;
+    kill_part = SKIP_PART;
+    kill_slice = 2;
+    kill_tile = 3;
+    sweep_watch = 1;
+
+    // a pass alone with SKIP on, timed at the render port
+    $display("cycle %0d: pass 0, SKIP kept on", cycle);
+    align_phase(0);
+    anchor = cycle;
+    @(negedge clk_core);
+    send_pass(0);
+    skip_pass = 1;
+    wait_passes(1);
+    if (sweep_address.size() != 46 || list_place(5, 3) >= 0 || list_place(9, 3) >= 0)
+      fail($sformatf("pass 0 sent %0d lists with %s and %s, expected 46 with both skipped", sweep_address.size(),
+                     place_text(5, 3), place_text(9, 3)));
+    slice5 = int'(sweep_offer[sweep_index(5, 0)] - anchor);
+    over5 = int'(sweep_offer[sweep_index(5, 4)] - anchor);
+    end9 = int'(sweep_offer[sweep_index(9, 15)] - anchor);
+
+    // a write that changes nothing, timed at the AXI ports
+    align_phase(0);
+    anchor = cycle;
+    axi_write_full(13'h000, ctrl_value, 4'hF, 0, 0, response, aborted);
+    if (aborted || response != 2'b00) fail("CTRL write after pass 0 failed");
+    handshake = int'(((last_aw_cycle > last_w_cycle) ? last_aw_cycle : last_w_cycle) - anchor);
+    $display("cycle %0d: (5, 0), (5, 4) and (9, 15) offered %0d, %0d and %0d cycles after the beats, CTRL taken after %0d",
+             cycle, slice5, over5, end9, handshake);
+
+    // one pass an offset, from 8 cycles before the first decision of slice 5 on
+    first = slice5 - 13;
+    last = end9 - 4;
+    if (first + SKIP_SWEEP - 1 < last)
+      fail($sformatf("%0d sweep passes cover offsets %0d to %0d, short of %0d", SKIP_SWEEP, first,
+                     first + SKIP_SWEEP - 1, last));
+    in_place = 0;
+    between = 0;
+    after = 0;
+    for (int offset = first; offset < first + SKIP_SWEEP; offset++) begin
+      skip_attempt(offset, handshake, over5, place5, place9);
+      if (place5 == 0) in_place++;
+      if (place5 < 0 && place9 == 0) between++;
+      if (place5 < 0 && place9 < 0) after++;
+    end
+    $display("SKIP sweep: (5, 3) sent in place in %0d passes, skipped with (9, 3) sent in %0d, both skipped in %0d",
+             in_place, between, after);
+    if (in_place == 0 || between == 0 || after == 0) fail("the SKIP sweep did not reach every outcome");
+    kill_part = -1;
+    sweep_watch = 0;
+    wait_idle();
+  endtask
+
+  // ------------------------------------------------------------------
   // Throughput figures
 
   // Tile entries a partition takes per 1000 cycles while full-window beats
@@ -1759,6 +2017,9 @@ module binner_tb;
     check_counters(0, 4);
     $display("%0d lists decided exactly 7 cycles after a return that changed their mask", boundary_cases);
     if (boundary_cases == 0) fail("no list was decided exactly 7 cycles after a return to its tile");
+
+    // CTRL.SKIP cleared across the drain of slices 5 and 9
+    run_skip_sweep();
     $display("FIGURE drain_per_kcycle %0d", figure);
   endtask
 
