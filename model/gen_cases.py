@@ -458,6 +458,29 @@ def skip_clear(rng):
     return case
 
 
+# Passes of the stalled SKIP sweep after the one that times it
+STALL_SWEEP = 24
+
+
+def skip_stall(rng):
+    case = Case("skip_stall")
+    settings = uniform_settings(1.0, 1.0, 256.0, 0, 0, 0x3000)
+
+    # Partition 1's group in slices 2 and 5, with seven more Gaussians on tile 2 alone in
+    # slice 5. The bench kills tile 0 in slice 2 and holds rc1_ready low, so that the drain
+    # stalls on the full list (5, 2) right after the decision that opens slice 5.
+    x = settings.x0 + 6
+    y = settings.y0
+    for index in range(STALL_SWEEP + 1):
+        base = 0x10000 * (index + 1)
+        beats = [group_beat(base + number, rng, settings, 1, slice_index) for number, slice_index in enumerate((2, 5))]
+        beats += [bm.Beat(base + 2 + number, depth_in_slice(rng, settings, 5), x, x, y, y) for number in range(7)]
+        result = case.add(beats, settings, write_settings=index == 0)
+        assert [len(result.lists[part]) for part in range(bm.NUM_PARTS)] == [0, 32, 0, 0, 0, 0, 0, 0]
+        assert [len(result.lists[1][5 * bm.TILES + tile]) for tile in range(4)] == [1, 1, 8, 1]
+    return case
+
+
 def random_passes(name, rng, passes, size):
     case = Case(name)
     settings = random_settings(rng)
@@ -495,7 +518,7 @@ def main():
              dropped_last(random.Random(4)), spills(random.Random(5)), config_loads(random.Random(6)),
              reset_passes(random.Random(7)), random_passes("registers", random.Random(8), 2, 20),
              random_passes("random_1", random.Random(11), 8, 60), random_passes("random_2", random.Random(12), 8, 60),
-             spilled(random.Random(13)), skip_clear(random.Random(14))]
+             spilled(random.Random(13)), skip_clear(random.Random(14)), skip_stall(random.Random(15))]
     for case in cases:
         case.write(args.out)
 

@@ -137,3 +137,10 @@ release = true
 patch = "tests/faults/drain_order_below_kept.patch"
 fails = "bench"
 release = true
+
+# The same order when SKIP falls just after a slice row was opened past a dead tile: a list
+# issued as the row is opened clears only its own bit, so the dead list below it comes late
+[[fault]]
+patch = "tests/faults/drain_order_advance_kept.patch"
+fails = "bench"
+release = true

@@ -1705,8 +1705,8 @@ module binner_tb;
     bvalid_before = axi_bvalid;
   end
 
-  // Lists of the swept partition in the order of the port. Its rc_ready stays
-  // high, so each list is taken in the cycle that it is offered.
+  // Lists of the swept partition in the order of the port, with the cycle that each
+  // was taken in. Where rc_ready stays high, that is the cycle of its offer.
   bit sweep_watch = 0;
   bit sweep_in_list = 0;
   int sweep_address [$];
@@ -1892,6 +1892,180 @@ module binner_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // CTRL.SKIP cleared while the drain stalls after opening a slice
+
+  // Passes of the skip_stall case after the one that times it, lists that rc1 takes
+  // before its hold, and the hold's length in cycles
+  localparam int STALL_SWEEP = 24;
+  localparam int STALL_TAKEN = 4;
+  localparam int STALL_HOLD = 40;
+
+  longint hold_start = 0;
+  longint hold_end = 0;
+
+  // Hold rc1_ready low once the port has taken STALL_TAKEN lists of the pass
+  task automatic hold_render_port();
+    // rc_ready falls an edge after render_hold rises, so the port takes one more list.
+    while (sweep_offer.size() < STALL_TAKEN - 1) @(negedge clk_core);
+    render_hold[SKIP_PART] = 1;
+    hold_start = cycle;
+    repeat (STALL_HOLD) @(negedge clk_core);
+    render_hold[SKIP_PART] = 0;
+    hold_end = cycle;
+  endtask
+
+  // Earliest decision of the list at an index of the port order. Decisions come at
+  // most one a cycle, and the pass's first list follows a quiet, ready port.
+  function automatic longint decision_floor(int index);
+    return sweep_offer[0] - 5 + index;
+  endfunction
+
+  // One stalled sweep pass, with its write timed as in skip_attempt. It returns where
+  // (5, 0) came out, and whether SKIP at 0 first governed a decision after that of (5, 1)
+  // while rc1_ready was still held.
+  task automatic stall_attempt(int offset, int handshake, output int place, output bit in_stall);
+    int pass;
+    int beat_delay;
+    int write_delay;
+    longint anchor;
+    longint taken;
+    longint opening;
+    longint cleared;
+    logic [1:0] response;
+    bit aborted;
+    pass = skip_pass;
+    skip_pass++;
+    beat_delay = (offset - handshake >= 0) ? (offset - handshake) % 2 : handshake - offset;
+    write_delay = offset - handshake + beat_delay;
+    sweep_address.delete();
+    sweep_offer.delete();
+    sweep_mask.delete();
+    align_phase(0);
+    anchor = cycle;
+    skip_clear_pass = pass;
+    skip_clear_start = cycle;
+    fork
+      begin
+        repeat (beat_delay) @(posedge clk_core);
+        @(negedge clk_core);
+        send_pass(pass);
+      end
+      begin
+        repeat (write_delay) @(posedge clk_core);
+        ctrl_value = 32'h1;
+        axi_write_full(13'h000, 32'h1, 4'hF, 0, 0, response, aborted);
+        if (aborted || response != 2'b00) fail("SKIP write of the stalled sweep failed");
+      end
+      hold_render_port();
+    join
+    wait_passes(pass + 1);
+    taken = ((last_aw_cycle > last_w_cycle) ? last_aw_cycle : last_w_cycle) - anchor - beat_delay;
+    if (taken != offset) fail($sformatf("SKIP write taken at offset %0d, planned %0d", taken, offset));
+
+    // Skipping (5, 0) is wrong once SKIP at 0 governs the decision that passed over it.
+    place = list_place(5, 0);
+    opening = (sweep_index(5, 1) < 0) ? -1 : decision_floor(sweep_index(5, 1));
+    if (opening < 0) fail($sformatf("rc%0d pass %0d: list (5, 1) not sent", SKIP_PART, pass));
+    cleared = bvalid_rise + 3 - opening;
+    if (place < 0 && cleared <= 0)
+      fail($sformatf("rc%0d pass %0d: (5, 0) skipped at the decision of cycle %0d or later, with SKIP cleared from cycle %0d",
+                     SKIP_PART, pass, opening, bvalid_rise + 3));
+    in_stall = cleared > 0 && bvalid_rise + 3 < hold_end;
+    $display("cycle %0d: pass %0d, CTRL taken at offset %0d, SKIP cleared %0d cycles after the decision of (5, 1), %s",
+             cycle, pass, offset, cleared, place_text(5, 0));
+
+    // SKIP back on for the next pass
+    skip_clear_pass = -1;
+    write_ctrl(32'h3);
+  endtask
+
+  // Partition 1 holds one-entry lists on all 16 tiles in slices 2 and 5, except (5, 2)
+  // with eight entries, and the return for (2, 0) kills tile 0. rc1_ready falls after
+  // four lists, so the output buffer has room for (5, 1), which opens slice 5 past the
+  // dead (5, 0), but not for (5, 2) behind it. CTRL is written to 0x1 at a later cycle
+  // in each pass, from before slice 5 is opened until well into the stall.
+  task automatic run_stall_sweep();
+    longint anchor;
+    int handshake;
+    int first;
+    int opening;
+    int hold_from;
+    int hold_to;
+    int place;
+    bit in_stall;
+    int in_place;
+    int stalled;
+    int late;
+    logic [1:0] response;
+    bit aborted;
+    switch_case("skip_stall");
+    write_ctrl({30'd0, pass_skip[0][0], 1'b0});
+    write_settings(0);
+    write_ctrl({30'd0, pass_skip[0][0], 1'b1});
+    return_mode = 0;
+    return_delay_max = 0;
+    kill_part = SKIP_PART;
+    kill_slice = 2;
+    kill_tile = 0;
+    sweep_watch = 1;
+
+    // a pass alone with SKIP on and the hold, timed at the render port
+    $display("cycle %0d: pass 0, SKIP kept on, rc1_ready held", cycle);
+    sweep_address.delete();
+    sweep_offer.delete();
+    sweep_mask.delete();
+    align_phase(0);
+    anchor = cycle;
+    fork
+      begin
+        @(negedge clk_core);
+        send_pass(0);
+      end
+      hold_render_port();
+    join
+    skip_pass = 1;
+    wait_passes(1);
+    if (sweep_address.size() != 31 || list_place(5, 0) >= 0 || sweep_index(5, 1) != 16)
+      fail($sformatf("pass 0 sent %0d lists with %s and (5, 1) at %0d, expected 31 with (5, 0) skipped",
+                     sweep_address.size(), place_text(5, 0), sweep_index(5, 1)));
+    if (sweep_offer.size() <= STALL_TAKEN || sweep_offer[STALL_TAKEN - 1] > hold_start
+        || sweep_offer[STALL_TAKEN] <= hold_start)
+      fail($sformatf("rc%0d did not take exactly %0d lists before its hold", SKIP_PART, STALL_TAKEN));
+    if (mask_until(0, SKIP_PART, 0, decision_floor(16) - 7) != 16'h0000)
+      fail("the kill of (2, 0) came too late for the decision of (5, 1)");
+    opening = int'(decision_floor(16) - anchor);
+    hold_from = int'(hold_start - anchor);
+    hold_to = int'(hold_end - anchor);
+
+    // a write that changes nothing, timed at the AXI ports
+    align_phase(0);
+    anchor = cycle;
+    axi_write_full(13'h000, ctrl_value, 4'hF, 0, 0, response, aborted);
+    if (aborted || response != 2'b00) fail("CTRL write after pass 0 failed");
+    handshake = int'(((last_aw_cycle > last_w_cycle) ? last_aw_cycle : last_w_cycle) - anchor);
+    $display("cycle %0d: (5, 1) decided %0d cycles after the beats, rc1_ready low from %0d to %0d, CTRL taken after %0d",
+             cycle, opening, hold_from, hold_to, handshake);
+
+    // one pass an offset, the write taken from 11 cycles before the decision of (5, 1) on
+    first = opening - 11;
+    in_place = 0;
+    stalled = 0;
+    late = 0;
+    for (int offset = first; offset < first + STALL_SWEEP; offset++) begin
+      stall_attempt(offset, handshake, place, in_stall);
+      if (place == 0) in_place++;
+      if (place < 0 && in_stall) stalled++;
+      if (place > 0) late++;
+    end
+    $display("Stalled SKIP sweep: (5, 0) sent in place in %0d passes, skipped in the stall in %0d, late in %0d", in_place,
+             stalled, late);
+    if (in_place == 0 || stalled == 0) fail("the stalled SKIP sweep did not reach every outcome");
+    kill_part = -1;
+    sweep_watch = 0;
+    wait_idle();
+  endtask
+
+  // ------------------------------------------------------------------
   // Throughput figures
 
   // Tile entries a partition takes per 1000 cycles while full-window beats
@@ -2020,6 +2194,9 @@ module binner_tb;
 
     // CTRL.SKIP cleared across the drain of slices 5 and 9
     run_skip_sweep();
+
+    // CTRL.SKIP cleared while the drain waits after opening slice 5
+    run_stall_sweep();
     $display("FIGURE drain_per_kcycle %0d", figure);
   endtask
 
