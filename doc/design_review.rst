@@ -8,16 +8,19 @@ review. Rows 8 to 14 were found later in the plan in the same way. Rows 15 to 18
 review of the port stages' clocking for release 1.1 (*Port stages of the top* in the *Binner
 plan*), and rows 19 to 21 from a second review of its port branch. Rows 22 to 32 come from the
 review of release 1.2's spill bit and its functional ECO (*Spill summary bit* in the *Binner
-plan*). Each of these reviews was worked through from the specification and the plan alone. Each fix is now part of the
-plan and of *Ports and registers*.
+plan*); release 1.3 lays the top out from its RTL and no longer runs that ECO, so the rows on
+the ECO are covered by release 1.2's runs. Each of these reviews was worked through from the
+specification and the plan alone. Row 33 is a fault of release 1.2's drain, found after its
+sign-off from a failing case, and mended in release 1.3. Each fix is now part of the plan and
+of *Ports and registers*.
 
 Rows 1 to 7 and 22 to 24 keep the severity that their review gave them. Of the other rows, a
 fault that loses or corrupts data is rated high and any other fault medium. The last column names the
 testbench run (``test=NAME``) or the layout run that covers the row. Every testbench run named
 here passes in both simulators and in the bench check of each of the four sign-off runs of the
-release run of release 1.0 (run 13), of the four sign-off runs of run 16 and of the four
-sign-off runs of run 23 on release 1.2's layouts, and the layout runs are recorded in
-``runs/``. The release run rebuilt
+release run of release 1.0 (run 13), of the four sign-off runs of run 16, of the four
+sign-off runs of run 23 on release 1.2's layouts and of the four of run 25 on release 1.3's,
+and the layout runs are recorded in ``runs/``. The release run rebuilt
 both levels' routed layouts equal, byte for byte in DEF, to the frozen ones of run 8, on which
 the layout rows of run 9 were read.
 
@@ -308,3 +311,12 @@ the layout rows of run 9 were read.
      - The flop goes mid-chain between two flops of its own leaf; its chain grows by one flop
        and one inversion, and the scan shift check traces the chains from the final netlist.
      - ``make dft-final`` on run 22's final netlist
+   * - 33
+     - A dead tile's list that the drain passed over while ``CTRL.SKIP`` was 1 was sent after
+       higher tiles of its slice once SKIP was cleared during the slice's drain, because an
+       issued list cleared only its own bit of the slice's row.
+     - medium
+     - An issued list clears its own bit and every lower bit of its row, in both of the row's
+       updates. *Returns and the threshold* says when a SKIP write acts and that a drain keeps
+       its slice and tile order whatever SKIP does.
+     - ``test=one_entry`` (case ``skip_clear``) and the tile-order check of every run

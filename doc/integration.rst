@@ -226,9 +226,42 @@ Clocks and resets
 -----------------
 
 ``clk_axi`` must come from a divide-by-two of ``clk_core``, with each rising edge aligned to a
-rising edge of ``clk_core`` at the block's pins. The block times every path between the two
-domains as synchronous at one core period, so the chip's tree must balance the two clock pins
-to the insertion delays in the block's timing model. In mode ``shift`` both pins carry the
+rising edge of ``clk_core`` at the block's pins. The block's constraints generate ``clk_axi`` at
+its own port from ``clk_core``, so sign-off times every path between the two domains as
+synchronous at one core period, with the two pins' edges aligned. Inside the block the AXI tree
+is delayed on purpose so that the paths from the AXI settings into the core domain meet hold,
+and the two pins' insertion delays therefore differ. Do not balance the two pins to the
+insertion delays in the block's timing model. That model carries no path between the two
+domains, so the window below is the only check of them at chip level.
+
+The skew between the two pins must stay inside this window, which the release's sign-off
+covers:
+
+.. list-table:: Skew of ``clk_axi`` against ``clk_core`` at the pins, both revisions (run 24)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_axi`` early by at most
+     - ``clk_axi`` late by at most
+   * - SS
+     - 60.7 ps
+     - 90.7 ps
+   * - TT
+     - 44.9 ps
+     - 49.7 ps
+   * - FF
+     - 31.1 ps
+     - 29.8 ps
+
+The late bound is the smaller of the worst setup slack from ``clk_axi`` to ``clk_core`` and the
+worst hold slack from ``clk_core`` to ``clk_axi``. The early bound is the smaller of the worst
+hold slack from ``clk_axi`` to ``clk_core`` and the worst setup slack from ``clk_core`` to
+``clk_axi``. Both are taken over the register paths between the domains in mode ``func``, and
+``make clock-window`` and ``make clock-window-900`` read them from each revision's sign-off run,
+its layout and wires. Hold binds every bound, so both revisions have the same window: the
+early bound is the hold slack of the AXI settings into the quantizer's settings copy, and the
+late bound that of the partitions' idle status into ``axi_rdata``. The slacks already hold the
+8 ps of hold uncertainty, so the window is skew beyond it. In mode ``shift`` both pins carry the
 5 ns tester clock, in phase.
 
 Both resets are active low and may be asserted and released at any time, because the block
@@ -333,9 +366,8 @@ needs release 1.2.
 Base revision figures
 ---------------------
 
-The base's figures come from the run record *Closure of the base revision and netlist freeze*
-(run 9), at 1,149.4 ps. The
-SRAMs have typical-only timing and power views, so every figure that includes their timing or
+The figures are release 1.3's, from sign-off run 24 at 1,149.4 ps (``runs/drain_order.rst``).
+The SRAMs have typical-only timing and power views, so every figure that includes their timing or
 power is an estimate, and the top's own sign-off reads the partitions through their timing
 models. The last column says which figures are estimates and why. For the whole block, slack
 comes from flat timing of the hierarchy and IR drop is the sum of the two levels' runs.
@@ -349,46 +381,46 @@ comes from flat timing of the hierarchy and IR drop is the sum of the two levels
      - Whole block
      - Estimate because
    * - Setup slack, SS, ``func``
-     - +4.1 ps
-     - +24.2 ps
-     - +37.6 ps
+     - +23.6 ps
+     - +49.7 ps
+     - +62.1 ps
      - typical SRAM timing; the top reads the partition's models
    * - Setup slack, SS, ``shift``
-     - +2,368.3 ps
-     - +2,227.7 ps
-     - +2,227.6 ps
+     - +2,424.3 ps
+     - +2,267.0 ps
+     - +2,267.8 ps
      - as above
    * - Hold slack, worst corner (FF)
-     - +7.7 ps
-     - +7.4 ps
-     - +3.4 ps
+     - +13.5 ps
+     - +8.4 ps
+     - +8.4 ps
      - as above
    * - Static IR drop, ``VDD``
-     - 0.396%
-     - 1.135%
-     - 1.531%
+     - 0.386%
+     - 1.134%
+     - 1.520%
      - SRAM power as assumed in the *Binner plan*
    * - Static IR drop, ``VSS``
-     - 0.323%
-     - 1.359%
-     - 1.682%
+     - 0.322%
+     - 1.358%
+     - 1.681%
      - as above
    * - Power, sustained workload at 870 MHz
      - 38.9 mW
-     - 2.9 mW of own logic
-     - 314.0 mW
+     - 3.0 mW of own logic
+     - 313.9 mW
      - typical SRAM power
 
 TNS is 0 at every corner and mode. Flat timing of the whole hierarchy puts the mean clock
-arrival at the registers at 430.8 ps for ``clk_core`` (48.9 ps of skew) and 533.5 ps for
-``clk_axi`` at SS. The AXI tree is delayed so that the paths from the AXI settings into the
-core domain keep their hold slack. These arrivals rest on the layout
+arrival at the registers at 432.7 ps for ``clk_core`` (67.0 ps of skew, 28.6 ps inside the
+partitions) and 499.0 ps for ``clk_axi`` at SS. The AXI tree is delayed so that the paths from
+the AXI settings into the core domain keep their hold slack. These arrivals rest on the layout
 alone. IR drop is given as a share of 0.7 V.
 
 Upper bin figures
 -----------------
 
-.. list-table:: Upper bin at 900 MHz (run 12)
+.. list-table:: Upper bin at 900 MHz (run 24)
    :header-rows: 1
 
    * - Figure
@@ -397,75 +429,68 @@ Upper bin figures
      - Whole block
      - Estimate because
    * - Setup slack, SS, ``func``
-     - +16.2 ps
-     - +23.0 ps
-     - +34.7 ps
+     - +14.0 ps
+     - +30.6 ps
+     - +42.9 ps
      - typical SRAM timing; the top reads the partition's models
    * - Setup slack, SS, ``shift``
-     - +2,370.1 ps
-     - +2,227.7 ps
-     - +2,227.6 ps
+     - +2,424.3 ps
+     - +2,267.0 ps
+     - +2,267.8 ps
      - as above
    * - Hold slack, worst corner (FF)
-     - +7.6 ps
-     - +7.4 ps
-     - +3.5 ps
+     - +13.5 ps
+     - +8.4 ps
+     - +8.4 ps
      - as above
    * - Static IR drop, ``VDD``
-     - 0.409%
-     - 1.160%
-     - 1.569% summed
+     - 0.399%
+     - 1.159%
+     - 1.558% summed
      - SRAM power as assumed in the *Binner plan*
    * - Static IR drop, ``VSS``
-     - 0.334%
-     - 1.389%
-     - 1.722% summed
+     - 0.333%
+     - 1.388%
+     - 1.721% summed
      - as above
    * - Power, sustained workload at 900 MHz
      - 39.7 mW
-     - 3.0 mW of own logic
+     - 3.1 mW of own logic
      - 320.8 mW
      - typical SRAM power
    * - Instances touched by the ECO
-     - 6 of 21,869 (0.03%, at most 4%)
-     - 0 of 30,066 (0%, at most 6%)
+     - 0 of 22,040 (0%, at most 4%)
+     - 3 of 29,387 (0.01%, at most 6%)
      -
      -
    * - SLVT share
-     - 0.02% (4 cells)
+     - 0%
      - 0%
      -
      -
 
-The top's power counts each partition with the 39.73 mW of the partition's own run, so the
+The top's power counts each partition with the 39.71 mW of the partition's own run, so the
 partition must be signed off before the top (``make signoff-900``).
 
-The upper bin's top is the frozen top, with the ECO'd partition's GDS and views inside it.
-Flat timing of the 900 MHz hierarchy puts the ``clk_core`` registers at 430.8 ps on average at
-SS, with 49.0 ps of skew, and the ``clk_axi`` registers at 533.5 ps.
+The upper bin's partition is the frozen base partition, which meets the upper bin's targets
+with no change, and its top is the frozen top with the drivers of ``sp_data[32]`` sized up.
+Flat timing of the 900 MHz hierarchy gives the same clock arrivals as the base's.
 
 Status
 ------
 
-Release 1.0 is commit 1e4ac01. Its release run (run 13) signed off both revisions at both
-levels from a clean checkout with the release bars: SIGNOFF PASS for ``bin_engine`` and
-``binner`` at 870 MHz and for ``bin_engine_900`` and ``binner_900`` at 900 MHz, and SIGNOFF
-STEPS PASS for the project's own checks. Its figures equal those in the tables above.
-``make handoff-870`` and ``make handoff-900`` gather each revision's views, and both folders
-pass the LEF outline check.
+Release 1.3 is commit eec2a9f. Its layouts passed sign-off at both levels of both revisions
+in run 24, SIGNOFF STEPS PASS included, and run 25, its release run on a clean checkout, had not ended at this commit. ``make handoff-870`` and
+``make handoff-900`` gather each revision's views, and both folders pass the LEF outline check.
+The 900 MHz folder also carries release 1.2's functional ECO in ``eco/spill_bit`` and
+``eco/start``, which the upper bin does not use.
 
-Release 1.1 is commit 860f27e, signed off at both levels of both revisions by its release run
-(run 20, and run 19 before it) with SIGNOFF STEPS PASS; release 1.0 is the earlier release. Release 1.1 changes what
-an integrator sees in two ways: the
-readies in reset (*Clocks and resets* above), and the return stream's input registers, which a
-clock branch of their own clocks some 30 ps before the top's register mean at FF and 27 ps
-before it at SS (run 18, sign-off's wires). The port budgets and their reference, the mean
-clock arrival of the block's registers, are unchanged as a method; flat timing of run 18 puts
-that mean at 426.2 ps for ``clk_core`` at SS (51.4 ps of skew) and 480.7 ps for ``clk_axi``,
-against 430.8 ps and 533.5 ps in release 1.0. Its figures are in ``runs/port_clocking.rst``.
-
-Release 1.2, commit f9cb0ed, adds ``STATUS[10]`` (*Spill status* above) and changes nothing else that an
-integrator sees: the ports, pins, outline, clocks and budgets are release 1.1's. Its layouts
-passed sign-off at both levels of both revisions in run 23 (``runs/spill_bit_eco.rst``), the
-base top with its faults check run apart. Its release run has not been run yet, so release 1.1
-stays the signed-off release until it passes.
+Against release 1.2, commit f9cb0ed, an integrator sees one change of behaviour: the drain
+keeps its slice and tile order when ``CTRL.SKIP`` is cleared during a drain (*Returns and the
+threshold* in *Ports and registers*). The ports, pins, outline, clocks, port budgets and
+registers are release 1.2's, and the top's and partition's pins are byte-equal to release
+1.2's in DEF. The skew window of the two clock pins is new in these notes (*Clocks and resets*
+above). Release 1.2 added ``STATUS[10]``; release 1.1 (commit 860f27e) made the readies follow
+the reset lines and clocked the return stream's input registers from a branch of their own;
+release 1.0 is commit 1e4ac01. Release 1.2 was signed off in run 23 but had no release run,
+and release 1.3 replaces it.

@@ -843,136 +843,15 @@ at its tightest, from a core edge between two AXI edges to the next AXI edge. Th
 does not reach the flop, so an AXI reset alone leaves the bit as it is.
 
 The RTL adds the flop and its output to ``event_counters``, a status input to ``axi_regs`` and
-the net between them in ``binner``. The partition does not change.
+the net between them in ``binner``.
 
-Functional ECO
-~~~~~~~~~~~~~~
+Layout
+~~~~~~
 
-The change is made on release 1.1's routed base top as a functional ECO, so that its 35,725
-placed, routed and signed-off cells stay where they are. The flow first builds release 1.1's
-top from its own RTL, kept in ``eco/start``, and its netlist and routed DEF are byte-equal to
-release 1.1's. The ECO (``eco/spill_bit``, one file a step) then works on that database in one
-session, inside one incremental global routing.
-
-#. Tap the inputs. Registers are found by their RTL names. Each input is taken from the
-   register's QN net or from the buffer and inverter tree behind it, from the branch of the
-   needed polarity that passes nearest to the new logic. The clear is rebuilt from
-   ``clear_request`` and the complement of ``clear_acknowledge``, as the counters' one-cycle
-   clear is. ``clear_request`` already reaches the spine base through such a tree. The AXI
-   reset line is the AND gate of the synchronizer's second stage and ``scan_mode`` that
-   resets the AXI slave, found by its inputs. The script also checks that ``axi_rdata[10]``
-   holds its true value, so that its D pin takes the next value as it is.
-#. Add the cells, each named ``eco_spilled_*``:
-
-   .. list-table::
-      :header-rows: 1
-
-      * - Cell
-        - Function
-      * - ``eco_spilled_reg`` (SDFHx1)
-        - the flop; it has only QN, the complement of SPILLED
-      * - ``eco_spilled_none_low``, ``_none_high`` (AND4x1), ``_none`` (AND2x2)
-        - no overflow this cycle: the AND of the eight ``overflow_increment`` QN nets
-      * - ``eco_spilled_drop`` (AO21)
-        - ``(clear_request & !clear_acknowledge) | !spilled``
-      * - ``eco_spilled_next`` (AOI21)
-        - ``!((none & drop) | core_in_reset)``, the flop's D
-      * - ``eco_spilled_repeat_0`` to ``_4`` (BUFx4)
-        - repeaters on the flop's QN on its way to the AXI slave
-      * - ``eco_spilled_read_low`` (NOR4)
-        - AXI reset line, QN of ``read_state[0]``, QN of ``read_word[0]`` and the flop's QN
-          all low
-      * - ``eco_spilled_read_state``, ``_read_middle``, ``_read_high`` (AND4x1)
-        - QN of ``read_state[2:1]`` and of ``read_word[10:1]`` all high
-      * - ``eco_spilled_read`` (AND4x1)
-        - the read term: decode state (``read_state`` = 1) of a read of word 1 (STATUS),
-          outside the AXI reset, with SPILLED set
-      * - ``eco_spilled_rdata`` (OR2x2)
-        - the old D net of ``axi_rdata[10]`` OR the read term, into the flop's D
-
-   In the decode state of a STATUS read outside reset the old D input of ``axi_rdata[10]``
-   is 0, because release 1.1's STATUS has no bit 10, so the OR2 adds exactly the new bit.
-   In every other state, address and reset the term is 0 and the old D input passes.
-#. Place the cells. Fill is taken out, each new cell goes to the mean position of the cells on
-   its signal nets, and repeaters 1 to 4 go along the flop's route: down the spine, at its
-   foot, halfway along the bottom channel and at the foot's left edge. Every start cell is
-   locked during legalization, and the script proves that none moved or changed its cell.
-#. Clock the flop from the leaf of the nearest scan flop whose clock net hangs from the
-   ``clk_core`` port through buffers alone. A leaf behind a clock gate or on the return
-   ingress's port branch is refused, since its edges stop or come early. The tree's buffers and
-   their places stay as they are, and only that leaf net is routed again.
-#. Stitch the flop into a ``clk_core`` chain between two flops of its own leaf, after the
-   nearest one whose successor is on the same leaf, and join its SE pin to that flop's scan
-   enable net. Both new hops stay under one leaf buffer. The chain grows by one flop and one
-   inversion.
-#. Repair the new paths alone, on the placement's estimate. Every start cell and start net is
-   marked don't-touch, so repair can only size or buffer the new cells and nets, and every
-   start cell stays locked while its buffers are legalized. Setup repair runs only where a path
-   through the new cells misses, because it rebuilt the repeater chain along its own estimate,
-   across the partitions, in a first try. Hold repair uses the route stage's margin of 16 ps.
-#. Route: the wires of every net that a new cell joins, and of the cut scan hop, are destroyed,
-   global routing ends its incremental session, and the router routes those nets with the M1
-   via-in-pin rule of the top's route stage.
-#. Extract and time, fill the rows again, write the database, the DEF and the netlist.
-
-The flop sits in the spine beside the counters, about 300 um of wire from the AXI slave in
-the foot, so its output has five repeaters. The table gives the flow's slack on its own
-extraction (run 22) at 1,111 ps, with 33 ps of setup and 8 ps of hold uncertainty and the
-5% derate. The two clocks enter at separate ports and share no path.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Clocks
-     - Setup at SS
-     - Hold at SS
-     - Hold at FF
-   * - ``eco_spilled_reg`` to ``axi_rdata[10]``
-     - ``clk_core`` to ``clk_axi``, one core period
-     - +300.9 ps
-     -
-     -
-   * - ``top_rst_n`` to ``eco_spilled_reg``
-     - ``clk_core``
-     - +423.6 ps
-     -
-     -
-   * - ``read_word[7]`` to ``axi_rdata[10]``
-     - ``clk_axi``
-     -
-     - +146.6 ps
-     - +63.3 ps
-   * - ``overflow_increment[2]`` to ``eco_spilled_reg``
-     - ``clk_core``
-     -
-     - +248.3 ps
-     - +113.2 ps
-   * - scan hop into ``eco_spilled_reg``
-     - ``clk_core``, one leaf
-     - +930.8 ps
-     - +78.0 ps
-     - +30.5 ps
-   * - scan hop out of ``eco_spilled_reg``
-     - ``clk_core``, one leaf
-     - +870.2 ps
-     - +122.0 ps
-     - +52.3 ps
-
-The core tree reaches the flop's leaf at about 465 ps and the AXI tree reaches
-``axi_rdata[10]`` at about 435 ps at SS, so the crossing loses about 30 ps to the trees. The
-OR2 adds one gate to every old path into ``axi_rdata[10]``, and the taps add one load to each
-tapped net. The whole top's worst slack moved by at most 0.1 ps in the flow's timing (setup at
-SS +13.1 to +13.0 ps, hold +34.4 to +34.3 ps at SS and +14.2 ps at FF before and after).
-
-Sign-off judges the ECO. ``signoff/binner.toml`` names the synthesis of the new RTL as its
-synthesized netlist, so ``equiv`` proves the ECO netlist against it and ``rtl`` against the RTL.
-The new flop ``eco_spilled_reg`` is the RTL's ``u_counters.spilled`` under the ECO's name, with
-the same polarity, and the equivalence check matches it by its function. The ``[frozen]`` table
-keeps placement, clock tree, ports, pins, pin order and outline against release 1.1's routed
-base, with the new flop excepted from the clock tree. No separate proof compares the ECO
-netlist with release 1.1's netlist with SPILLED held at 0. The upper bin's top is made from the
-new base by the timing ECO, as before, and its ``[frozen]`` table is held against the new base.
+The bit is synthesized and laid out with the rest of the top. Release 1.2 added it to release
+1.1's routed top by a scripted functional ECO instead, with every start cell left in place
+(``eco/spill_bit``, run at commit f9cb0ed, and the run record *Spill bit by functional ECO*).
+From release 1.3 both levels are laid out from their RTL, so that ECO is no longer needed.
 
 RTL freeze
 ----------
@@ -992,10 +871,13 @@ upper bin.
 
 For release 1.2 the top's RTL is frozen again at commit a29f42b, whose one change is
 ``STATUS[10]`` SPILLED (*Spill summary bit*): the driver asked for one register that tells
-whether a pass spilled, in place of eight reads that cross to ``clk_core``. Release 1.1's
-versions of the three files that it changed stay in ``eco/start``, because the layout is not
-built again from the new RTL: the bit is added to release 1.1's routed top by the functional
-ECO.
+whether a pass spilled, in place of eight reads that cross to ``clk_core``.
+
+For release 1.3 the partition's RTL is frozen again at commit 40a1a22, whose one change mends
+the drain's tile order: an issued list also clears the lower lists of its slice row, which the
+drain passed over as dead, so that none of them is sent after a higher tile once ``CTRL.SKIP``
+falls. The testbench's tile-order check failed on the old drain. The top's RTL stays as frozen
+at a29f42b.
 
 Netlist freeze
 --------------
@@ -1017,10 +899,15 @@ commit cc8679a; the two commits after it change the route stage alone, which kee
 onto M1 pins inside the pins and the clock nets' first routing. The top's outline, pins, partition placements and grid are those of
 release 1.0, and the upper bin's top is made again from the new frozen top by the timing ECO.
 
-Release 1.2 keeps release 1.1's netlist freeze. The flow rebuilds release 1.1's routed top
-from ``eco/start`` as ``build/binner/7_finish.odb``, byte-equal in DEF to release 1.1's, and the
-functional ECO adds the spill bit to it as ``build/binner/final.odb``. That database is the new
-frozen base of the top, and the upper bin's top is made from it by the timing ECO.
+Release 1.2 kept release 1.1's netlist freeze and added the spill bit to its routed top by the
+functional ECO.
+
+Release 1.3 is a new base revision of both levels, laid out from the RTL. Its netlists,
+placement and clock trees are frozen as the flow builds them at commit ee68be8. The
+partition's floorplan places every pin from ``flow/bin_engine/pins.csv``, the pins of the
+floorplan frozen at 5ae344a, so that the partition's abstract and the top's outline, pins,
+partition placements and grid are those of releases 1.0 to 1.2. The upper bin is made again
+from the new frozen bases by the timing ECO.
 
 Release 1.0
 -----------
@@ -1050,12 +937,17 @@ earlier release.
 Release 1.2
 -----------
 
-Release 1.2 adds ``STATUS[10]`` SPILLED (*Spill summary bit*) to release 1.1's routed base top
-by the functional ECO, and makes the upper bin from the new base by the timing ECO, whose
-first round also sizes up the drivers of ``sp_data[32]``. The partition does not change. Its
-layouts were signed off with ``--record`` (run 23), and the records in ``runs/signoff.csv`` are
-the ones that its release run compares against. Release 1.2 is commit f9cb0ed. Its release
-run, ``make signoff`` with
-``SIGNOFF_FLAGS=--release`` on a clean checkout with an empty build folder, started at the
-beginning of a session, has not been run yet; until it passes, release 1.1 stays the signed-off
-release.
+Release 1.2 added ``STATUS[10]`` SPILLED (*Spill summary bit*) to release 1.1's routed base top
+by the functional ECO, and made the upper bin from the new base by the timing ECO, whose first
+round also sized up the drivers of ``sp_data[32]``. It is commit f9cb0ed. Its layouts were
+signed off in run 23, but it had no release run, and release 1.3 replaces it.
+
+Release 1.3
+-----------
+
+Release 1.3 mends the drain's tile order (*RTL freeze*) and lays both levels out again from the
+RTL, with the partition's pins from the frozen floorplan (*Netlist freeze*). The upper bin's
+partition takes no round of the timing ECO, and its top's first round sizes up the drivers of
+``sp_data[32]``. Its layouts were signed off with ``--record`` (run 24), and the records in
+``runs/signoff.csv`` are the ones that its release run compares against. Release 1.3 is commit
+eec2a9f. Its release run (run 25) had not ended at this commit.

@@ -159,5 +159,18 @@ build folder, and failed as it should. None of the broken inputs is committed.
      - ``u_axi_regs.read_state[0]`` moved by one site after the placement step, in the same
        session
      - ``spill bit: 1 start cells moved, went or changed in the clock step``
+   * - Skew window of the clock pins
+     - release 1.2's routed top (rebuilt from commit 4b8dc21) with the ``clk_axi`` net cut from
+       the AXI tree's root buffer in the DEF, so that no register is clocked by ``clk_axi``
+     - ``clock window: SS FAIL no register on clk_axi``, ``CLOCK WINDOW FAIL: SS ended with
+       status 1`` and exit 2 from make
+   * - Skew window of the clock pins
+     - a SPEF that does not exist
+     - ``clock window: SS FAIL input ... is missing or empty`` and exit 2 from make
+   * - Frozen pin table of the partition's floorplan
+     - the table without its ``bc_credit`` row; the table with that row renamed ``bc_credits``
+     - ``Error: floorplan.tcl, 135 pins: 490 placed from the frozen table, but the netlist has
+       491 ports``; ``Error: floorplan.tcl, 130 pins: bc_credits of the frozen table is not a
+       port of the netlist``; each with the floorplan stage failed and exit 2 from make
 
 Not run on a bad input: the reset check of the partition netlist.

@@ -741,6 +741,76 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 0
      - 
      - :doc:`spill_bit_eco`
+   * - 24
+     - bin_engine
+     - route and finish, the pins placed by the pin placer (not kept); 24,355 cells
+     - +11.2
+     - 0
+     - +8.2
+     -
+     - 0
+     - 7,765.3
+     - :doc:`drain_order`
+   * - 24
+     - bin_engine
+     - route and finish, the pins from the frozen table; 24,565 cells
+     - +11.6
+     - 0
+     - +13.3
+     -
+     - 0
+     - 7,797.1
+     - :doc:`drain_order`
+   * - 24
+     - binner
+     - route and finish on the kept partition; 35,598 cells
+     - +33.7
+     - 0
+     - +10.1
+     -
+     - 352 (notch pins)
+     - 122,696.4
+     - :doc:`drain_order`
+   * - 24
+     - bin_engine
+     - sign-off with ``--record``, 1,149.4 ps; SIGNOFF PASS
+     - +23.6
+     - 0
+     - +13.5
+     -
+     - 0
+     - 7,723.2
+     - :doc:`drain_order`
+   * - 24
+     - bin_engine_900
+     - sign-off with ``--record``, 1,111.1 ps, no ECO round; SIGNOFF PASS
+     - +14.0
+     - 0
+     - +13.5
+     -
+     - 0
+     - 7,723.2
+     - :doc:`drain_order`
+   * - 24
+     - binner
+     - sign-off with ``--record``, 1,149.4 ps; SIGNOFF PASS
+     - +49.7
+     - 0
+     - +8.4
+     -
+     - 0
+     -
+     - :doc:`drain_order`
+   * - 24
+     - binner_900
+     - sign-off with ``--record``, 1,111.1 ps, one ECO round; SIGNOFF PASS
+     - +30.6
+     - 0
+     - +8.4
+     -
+     - 0
+     -
+     - :doc:`drain_order`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.
