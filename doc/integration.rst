@@ -480,7 +480,9 @@ Status
 ------
 
 Release 1.3 is commit eec2a9f. Its layouts passed sign-off at both levels of both revisions
-in run 24, SIGNOFF STEPS PASS included, and run 25, its release run on a clean checkout, had not ended at this commit. ``make handoff-870`` and
+in run 24, and its release run (run 25), ``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a clean
+checkout with an empty build folder, gave SIGNOFF PASS for all four with the release bars and
+SIGNOFF STEPS PASS, on layouts byte-equal to run 24's. ``make handoff-870`` and
 ``make handoff-900`` gather each revision's views, and both folders pass the LEF outline check.
 The 900 MHz folder also carries release 1.2's functional ECO in ``eco/spill_bit`` and
 ``eco/start``, which the upper bin does not use.

@@ -950,4 +950,7 @@ RTL, with the partition's pins from the frozen floorplan (*Netlist freeze*). The
 partition takes no round of the timing ECO, and its top's first round sizes up the drivers of
 ``sp_data[32]``. Its layouts were signed off with ``--record`` (run 24), and the records in
 ``runs/signoff.csv`` are the ones that its release run compares against. Release 1.3 is commit
-eec2a9f. Its release run (run 25) had not ended at this commit.
+eec2a9f. Its release run (run 25), ``make signoff`` with
+``SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with an empty build folder, gave
+SIGNOFF PASS for ``bin_engine``, ``binner``, ``bin_engine_900`` and ``binner_900`` with the
+release bars, each against its committed record, and SIGNOFF STEPS PASS.

@@ -220,3 +220,7 @@ run 24's sign-off folders, run by hand because commit ee68be8 predates the targe
 Hold binds every bound, at both revisions: ``clk_core`` to ``clk_axi`` through the partitions'
 idle status into ``axi_rdata`` (late), and ``clk_axi`` to ``clk_core`` from the scale
 settings into the quantizer's settings copy (early).
+
+Run 25, the release run on a clean checkout of commit eec2a9f, repeats these layouts byte for
+byte and these figures exactly, with the testbench's new cases and the drain's two faults
+(``runs/release.rst``).

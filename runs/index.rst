@@ -811,6 +811,46 @@ column counts the router's own violations; the DRC deck runs in sign-off.
      - 0
      -
      - :doc:`drain_order`
+   * - 25
+     - bin_engine
+     - release run, 1,149.4 ps; SIGNOFF PASS, record 17 of 17
+     - +23.6
+     - 0
+     - +13.5
+     -
+     - 0
+     - 7,723.2
+     - :doc:`release`
+   * - 25
+     - bin_engine_900
+     - release run, 1,111.1 ps; SIGNOFF PASS, record 17 of 17
+     - +14.0
+     - 0
+     - +13.5
+     -
+     - 0
+     - 7,723.2
+     - :doc:`release`
+   * - 25
+     - binner
+     - release run, 1,149.4 ps; SIGNOFF PASS, faults 13 of 13, record 18 of 18
+     - +49.7
+     - 0
+     - +8.4
+     -
+     - 0
+     -
+     - :doc:`release`
+   * - 25
+     - binner_900
+     - release run, 1,111.1 ps; SIGNOFF PASS, record 18 of 18
+     - +30.6
+     - 0
+     - +8.4
+     -
+     - 0
+     -
+     - :doc:`release`
 
 Area is the standard-cell and macro area that the flow reports; at the top it counts each
 partition as one macro.

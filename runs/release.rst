@@ -7,8 +7,8 @@ clean checkout of commit 1e4ac01 with an empty build folder, from 22:40 to 00:55
 RTL to GDS and the upper bin from it by the timing ECO, signed off each level's two revisions
 side by side with the release bars, and then ran every own check. The records that the record
 check compares against were current: the base's from run 8 and the upper bin's from run 12.
-The checkout lay beside the locked limits, so the ``lock`` check ran in all four. Run 19, the
-release run of release 1.1, is in its own section at the end.
+The checkout lay beside the locked limits, so the ``lock`` check ran in all four. The release runs
+of release 1.1 (runs 19 and 20) and of release 1.3 (run 25) are in sections of their own below.
 
 Verdicts
 --------
@@ -253,6 +253,37 @@ The routed DEFs of both partitions and both tops are byte-equal to run 20's, and
 cell census, every slack of the four sign-off reports (the table above) and their power
 (314.3 mW and 321.1 mW). The flat timing and hold-margin reports differ from run 20's only in
 the checkout's path in their logs. Release 1.1 stays commit 860f27e.
+
+Not judged in this run: the DRC deck's windows that it did not sample, and what the notes of
+each check name (typical-only SRAM views, glitch power, ideal supplies at the pins).
+
+Release 1.3, run 25
+-------------------
+
+Run 25 is the release run of release 1.3. It ran ``make signoff SIGNOFF_FLAGS=--release`` on a
+fresh clean checkout of commit eec2a9f with an empty build folder, from 10:17 to 12:46 (2 hours
+28 minutes) on 15 cores, 2 hours 42 minutes into its session, after run 24, and beside CI for
+its first 28 minutes. The records that the record check compares against are run 24's. The
+checkout lay beside the locked limits, and the ``lock`` check passed in all four runs::
+
+    SIGNOFF PASS bin_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bin_engine_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS binner: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS binner_900: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF STEPS PASS
+
+    PASS  record       17 of 17 items passed        (each partition run, against runs/signoff.csv)
+    PASS  record       18 of 18 items passed        (each top run)
+    PASS  frozen       6 of 6 items passed          (both upper-bin runs)
+    PASS  faults       13 of 13 items passed        (the base top: the spill bit's 11, the drain's 2)
+
+The routed DEFs of both partitions and both tops, the top's synthesized netlist and the cell
+census came out byte-equal to run 24's, and every slack and power figure of the four sign-off
+reports equals run 24's (``runs/drain_order.rst``), as do the flat timing, the summed IR drop,
+the ECO count and the clock window of both revisions. Every own step passed, the two clock
+window steps among them (24 steps and the four fresh-report checks). The bench ran the new
+cases ``skip_clear`` and ``skip_stall`` in ``test=one_entry`` in all four runs, which commit
+ee68be8 of run 24 did not hold.
 
 Not judged in this run: the DRC deck's windows that it did not sample, and what the notes of
 each check name (typical-only SRAM views, glitch power, ideal supplies at the pins).
